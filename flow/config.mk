@@ -37,7 +37,10 @@ export ABC_AREA          = 0
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# The die is sized from the synthesized netlist by core_area.tcl (46% of cells plus macros, 1.6:1)
+# Outline frozen with the RTL of 9cce983: 56,092 synthesized cells and 13 macros at 46% of the
+# core (flops at their scan twin's size), 1.6:1. core_area.tcl computed it and keeps it as given.
+export DIE_AREA            = 0 0 265.248 166.320
+export CORE_AREA           = 1.080 1.080 264.168 165.240
 export PRE_FLOORPLAN_TCL   = $(FC_FLOW)/pre_floorplan.tcl
 export FOOTPRINT_TCL       = $(FC_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL  = $(FC_FLOW)/scan_swap.tcl
@@ -57,8 +60,8 @@ export PRE_DETAIL_PLACE_TCL  = $(FC_FLOW)/padding.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export POST_DETAIL_PLACE_TCL = $(FC_FLOW)/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FC_FLOW)/padding.tcl
-export PRE_CTS_TCL           = $(FC_FLOW)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(FC_FLOW)/padding.tcl
+export PRE_CTS_TCL           = $(FC_FLOW)/pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FC_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FC_FLOW)/padding.tcl
 
 # CLOCK TREE
@@ -68,7 +71,9 @@ export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # Port budgets follow the built tree, so the SDC is read again after it and timing repaired there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FC_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 20
+# Shift hops get hold buffers after the chains are ordered by clock arrival (scan_restitch.tcl);
+# 10 ps covers the gap between placement estimates and extracted wires
+export HOLD_SLACK_MARGIN   = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER   = M2

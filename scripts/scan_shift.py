@@ -183,7 +183,8 @@ def find_delay(out, bits, cycles):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the placed netlist")
     parser.add_argument("--odb", default=os.path.join(RESULTS, "3_place.odb"))
-    parser.add_argument("--chains", help="chain listing (default: scan_chains.txt beside the database)")
+    parser.add_argument("--chains", help="chain listing (default: beside the database, scan_chains_cts.txt "
+                        "from the clock tree on, scan_chains.txt before)")
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--netlist-only", action="store_true", help="write the netlist to the output folder and stop")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/scan_shift"))
@@ -200,7 +201,10 @@ def main():
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
 
-    listing = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.odb)), "scan_chains.txt")
+    # The chains are ordered again by clock arrival once the tree is built (scan_restitch.tcl)
+    stage = os.path.basename(args.odb)[:1]
+    name = "scan_chains_cts.txt" if stage.isdigit() and int(stage) >= 4 else "scan_chains.txt"
+    listing = args.chains or os.path.join(os.path.dirname(os.path.abspath(args.odb)), name)
     if not os.path.isfile(listing):
         fail(f"missing {listing}")
     chains = read_chains(listing)
