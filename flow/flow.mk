@@ -61,3 +61,19 @@ flow-ci: place-check place-timing check-floorplan check-floorplan-test
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# ECO AND FINISH
+# The ECO round reads the routed block and repairs what it misses with extracted wires. Its
+# database then stands in for 5_route.odb, from which the flow fills and streams the GDS.
+.PHONY: eco final
+
+eco: route
+	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ] \
+		|| [ flow/eco.tcl -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
+
+final: eco
+	$(ORFS) finish

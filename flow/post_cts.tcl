@@ -39,46 +39,78 @@ proc fc::free_leaf_nets {port} {
     return $leaves
 }
 
-proc fc::driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    return ""
-}
-
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each pin that pre_cts.tcl took off joins the free leaf net whose driver stands nearest to it,
-# so that the macros are clocked with the flops around them.
+# Each macro gets a leaf buffer of its own beside its clock pins, a twin of the nearest leaf
+# buffer of the ungated register tree and fed from the same net, so that the macro is clocked
+# with the flops around it. Hung straight on a leaf net, as first tried, the FIFO banks loaded
+# three leaf buffers with four pins 20 to 44 um away and came 60 ps after the flops.
 set leaves {}
 foreach clock [lsort -unique [lmap entry $::fc_sram_clocks {lindex $entry 2}]] {
     dict set leaves $clock [fc::free_leaf_nets $clock]
 }
+set pins_of {}
 foreach entry $::fc_sram_clocks {
     lassign $entry inst_name pin clock
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    set box [$iterm getBBox]
+    dict lappend pins_of [list $inst_name $clock] $pin
+}
+set index 0
+dict for {key pins} $pins_of {
+    lassign $key inst_name clock
+    set macro [$block findInst $inst_name]
+    set iterms [lmap pin $pins {$macro findITerm $pin}]
+    set box [[lindex $iterms 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
     set best ""
     set best_distance 0
     foreach net [dict get $leaves $clock] {
-        set location [fc::driver_location $net]
-        if {$location eq ""} continue
-        lassign $location x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [$iterm getInst]
+                set best_distance $distance
+            }
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 911 "post_cts: no leaf net of $clock for $inst_name/$pin"
+    if {$best eq "" || ![fc::repeater $best]} {
+        utl::error FLW 911 "post_cts: no leaf buffer of $clock for $inst_name"
     }
-    $iterm connect $best
-    puts [format "post_cts: %s/%s on %s, driver %.1f um away" $inst_name $pin [$best getName] [fc::um $best_distance]]
+
+    set feed ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+            set feed [$iterm getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+    set net [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm connect $feed
+        } else {
+            $iterm connect $net
+        }
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+
+    # Beside the pin edge, outside the macro and its halo; legalization finds the site
+    set macro_box [$macro getBBox]
+    set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -1 : 1}]
+    set x [expr {$side < 0 ? [$macro_box xMin] - [fc::dbu 3.0] : [$macro_box xMax] + [fc::dbu 3.0]}]
+    $buffer setLocation $x $py
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s on clkbuf_sram_%d, twin of %s %.1f um away" $inst_name $index [$best getName] [fc::um $best_distance]]
+    incr index
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists only once the tree is

@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(FC_FLOW)/plan.tcl
+set block [ord::get_db_block]
+
+# PARASITICS OF THE ROUTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_propagated_clock [all_clocks]
+
+proc fc::eco_report {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps" $label [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    return [list $setup $hold]
+}
+lassign [fc::eco_report "routed block"] setup hold
+
+# REPAIR ROUND
+# Only a block that misses setup or hold is touched. New and resized cells are placed with the
+# others locked, the nets whose pins moved lose their wires, and the router fills them in.
+if {$setup < 0 || $hold < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    fc::eco_report "after the repair round"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
