@@ -33,18 +33,31 @@ coverage:
 clean:
 	rm -rf $(BUILD)/*
 
+# SIGN-OFF
+# From a clean checkout: the flow to GDS with the ECO round, the signoff command on every check,
+# and the project's own checks with their bad inputs
+signoff: final
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
 # LAYOUT PICTURE
-# The placed database as a DEF, drawn by unit for the run records
+# A database as a DEF (the placed one unless PICTURE_STAGE names another, such as 6_final),
+# drawn by unit for the run records
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_128x64.lef)
 
-picture: place
-	openroad -no_init -no_splash -exit -python scripts/write_def.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/3_place.def
-	python3 scripts/layout_image.py $(FLOW_WORK)/3_place.def $(FLOW_WORK)/3_place.png $(PICTURE_LEFS)
+PICTURE_STAGE ?= 3_place
+
+picture:
+	openroad -no_init -no_splash -exit -python scripts/write_def.py $(FLOW_RESULTS)/$(PICTURE_STAGE).odb $(FLOW_WORK)/$(PICTURE_STAGE).def
+	python3 scripts/layout_image.py $(FLOW_WORK)/$(PICTURE_STAGE).def $(FLOW_WORK)/$(PICTURE_STAGE).png $(PICTURE_LEFS)
+
+layout-picture:
+	klayout -zz -r scripts/gds_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(FLOW_WORK)/6_final_layout.png
 
 # OWN CHECKS
 -include scripts/checks.mk

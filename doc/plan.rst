@@ -638,6 +638,13 @@ root at the die centre. SRAM clock pins hang on the register tree, and skew
 over all sinks, macros included, must stay within 80 ps. hclk drives only the
 AHB logic in the north-west.
 
+The tree builder puts SRAM clock pins on one tree with the clock gates, apart
+from the flops. We therefore take the 19 SRAM clock pins off core_clk before
+the tree is built and connect each one to the nearest leaf net of the ungated
+register tree afterwards. Clock wires are estimated with M5's resistance
+(19 ohm/um), between the trunk's M6 and M7 and the leaves' lower layers,
+where the platform's default assumes 51 ohm/um.
+
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -661,6 +668,12 @@ Full scan on SDFH flops with 16 chains, 0 to 14 on core_clk and 15 on hclk,
 so no chain mixes clocks. Synchronizer first stages are left out of the
 chains. Clock gates are ICGx1 with SE on scan_en. Chains are stitched by
 location after global placement, and scan_out is tied 0 in the RTL.
+
+Once the tree is built, each chain keeps its flops but is ordered again. Flops
+on one leaf net stay together, and the leaf nets follow each other from the
+latest clock arrival at the fast corner to the earliest, in 10 ps steps, so a
+shift hop between leaf nets launches no earlier than it captures. Hold repair
+then has only the hops within a step to mend.
 
 Verification
 ------------

@@ -62,6 +62,7 @@ export POST_DETAIL_PLACE_TCL = $(FC_FLOW)/post_detail_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FC_FLOW)/padding.tcl
 export PRE_CTS_TCL           = $(FC_FLOW)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FC_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FC_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FC_FLOW)/padding.tcl
 
 # CLOCK TREE
@@ -78,6 +79,13 @@ export HOLD_SLACK_MARGIN   = 10
 # ROUTING
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# FINISH
+# Static IR drop is judged by sign-off with the block's real supply points, so the flow's own
+# analysis (fed over every top strap) is left out
+export POST_FINAL_REPORT_TCL = $(FC_FLOW)/post_final_report.tcl
+export PWR_NETS_VOLTAGES     =
+export GND_NETS_VOLTAGES     =
 
 # The stage reports did not end at the floorplan (report_checks through the reset bypass), so
 # timing is reported by report_placed.tcl instead

@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FC_FLOW)/plan.tcl
+source $::env(FC_FLOW)/padding.tcl
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 set_propagated_clock [all_clocks]
 
 proc fc::eco_report {label} {
@@ -26,7 +26,9 @@ if {$setup < 0 || $hold < 0} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin 5 -verbose
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -56,13 +58,12 @@ if {$setup < 0 || $hold < 0} {
         }
     }
     puts "eco: [dict size $touched] nets rerouted"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    # The incremental router counts the untouched wires as fixed and reports overflow that the
+    # detailed router clears (run 9), so congestion is allowed here
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    fc::eco_report "after the repair round"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -12,16 +12,16 @@ RULES_SPEF_FF ?=
 RULES_RUN      = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(RULES_THREADS) -exit
 
 RULES_PLACED_CASES = rules_m7_track rules_padding rules_clock_layer vt_slvt_share
-RULES_ROUTED_CASES = skew_unrouted skew_late_branch
+RULES_ROUTED_CASES = skew_unrouted skew_late_branch utilization_overfull
 
-.PHONY: check-rules check-skew check-vt check-own-tests check-own-tests-placed
+.PHONY: check-rules check-skew check-vt check-utilization check-own-tests check-own-tests-placed
 
-check-rules check-skew check-vt: check-%:
+check-rules check-skew check-vt check-utilization: check-%:
 	@mkdir -p $(RULES_WORK)
 	FC_DESIGN=$(RULES_ROUTED) FC_SPEF_SS=$(RULES_SPEF_SS) FC_SPEF_FF=$(RULES_SPEF_FF) $(RULES_RUN) scripts/check_$*.tcl 2>&1 | tee $(RULES_WORK)/check_$*.log; exit $${PIPESTATUS[0]}
 
 # BAD INPUTS
-# The case's prefix names its check: rules_ for check_rules.tcl, skew_ and vt_ likewise
+# The case's prefix names its check: rules_ for check_rules.tcl, skew_, vt_ and utilization_ likewise
 rules-case-%:
 	@mkdir -p $(RULES_WORK)/tests
 	FC_DESIGN=$(if $(filter $*,$(RULES_ROUTED_CASES)),$(RULES_ROUTED),$(RULES_PLACED)) FC_OUTPUT=$(RULES_WORK)/tests/$*.odb \

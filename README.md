@@ -67,9 +67,11 @@ Other targets:
 | `make bench`, `make mutants`, `make coverage` | The function checks of `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages, databases under build/flow/ |
 | `make place-timing`, `make place-check`, `make check-floorplan` | Placed timing by unit, placed-design checks, floorplan and scan check |
-| `make cts`, `make grt`, `make route` | Later flow stages (not yet through) |
+| `make cts`, `make grt`, `make route` | Clock tree, global and detailed routing |
+| `make eco`, `make final` | ECO round on the routed block (flow/eco.tcl), then fill, GDS and the final database |
+| `make signoff` | From a clean checkout: the flow to GDS, `signoff run` on every check (recorded in runs/signoff.csv), and the own checks below with their bad inputs (scripts/signoff.sh) |
 | `make four-state`, `make scan-shift` | Four-state reset check (Icarus) on the RTL, shift through all 16 chains of the placed netlist |
-| `make check-rules`, `make check-skew`, `make check-vt` | The three manufacturability rules, core-clock skew at SS and FF, SLVT share, on the routed database |
+| `make check-rules`, `make check-skew`, `make check-vt`, `make check-utilization` | The three manufacturability rules, core-clock skew at SS and FF over flops and macro clock pins, SLVT share, and utilization at synthesis and on the final layout |
 | `make check-own-tests`, `*-bad` targets | Each own check on its bad input, where it must fail |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -91,4 +93,7 @@ committed files.
 | runs/ | Run table and records |
 | tests/ | Unit benches of the RTL blocks and the bad-input cases of the own checks |
 
-The block is flat, so no flat-timing script across a hierarchy is needed.
+The block is flat, so no flat-timing script across a hierarchy is needed. The
+constraints set no slew limit on clock paths (no `set_max_transition
+-clock_path`), so no own clock-pin slew script is needed either; the signoff
+command's own clock-slew limit applies.
