@@ -57,7 +57,7 @@ picture:
 
 layout-picture:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(FLOW_WORK)/6_final_layout.png
+		-rd out=$(FLOW_WORK)/6_final_layout.png
 
 # OWN CHECKS
 -include scripts/checks.mk

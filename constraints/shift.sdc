@@ -73,3 +73,12 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $core_sync
 set_false_path -hold -from [get_clocks hclk] -to $core_sync_first
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $hclk_sync_first
 set_false_path -hold -from [get_clocks core_clk] -to $hclk_sync_first
+
+# The command and reply words that these toggles qualify cross too. They are captured only in
+# the functional mode, so during shift they get the same bound as the toggles and no hold check.
+set core_capture [get_pins {u_cfg_bridge.core_word*/D u_cfg_bridge.cmd_data*/D}]
+set core_reply [get_cells {u_cfg_bridge.cmd_data* u_cfg_bridge.reply_refused*}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to $core_capture
+set_false_path -hold -from [get_clocks hclk] -to $core_capture
+set_max_delay 10000 -ignore_clock_latency -from $core_reply -to [get_clocks hclk]
+set_false_path -hold -from $core_reply -to [get_clocks hclk]

@@ -16,21 +16,45 @@ proc fc::eco_report {label} {
 }
 lassign [fc::eco_report "routed block"] setup hold
 
+# BUS DRIVERS
+# The rxdma nets between the two stages are kept from repair (regions.tcl) and cross the band
+# unbuffered. Run 9 left INVx1 on them, with 0.79 ns of slew at SS against 0.32 ns, so each
+# weak driver of such a net is raised to INVx6.
+set weak_drivers {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || ![string match u_rxdma_pipe.stage1_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {[regexp {^INVx(1|2|3|4|5|p33|p67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> - vt]} {
+            lappend weak_drivers [list $inst $vt]
+        }
+    }
+}
+puts "eco: [llength $weak_drivers] weak drivers of rxdma nets between the stages"
+
 # REPAIR ROUND
-# Only a block that misses setup or hold is touched. New and resized cells are placed with the
-# others locked, the nets whose pins moved lose their wires, and the router fills them in.
-if {$setup < 0 || $hold < 0} {
+# Only a block that misses setup or hold, or has weak bus drivers, is touched. New and resized
+# cells are placed with the others locked, the nets whose pins moved lose their wires, and the
+# router fills them in.
+if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
+    foreach entry $weak_drivers {
+        lassign $entry inst vt
+        $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_$vt]
+    }
     repair_timing -setup -setup_margin 0 -verbose
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin 5 -verbose
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -64,6 +88,21 @@ if {$setup < 0 || $hold < 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
+}
+
+# PLAIN NAMES
+# Port buffers and nets named with bare brackets, as scan_stitch.tcl once named them, do not
+# survive the trip through SPEF into sign-off's netlist (run 9: scan_out_buffer\[15\]:A not
+# found), so they are renamed with an underscore before anything is written
+foreach inst [$block getInsts] {
+    if {[regexp {^(scan_(in|out)_buffer)\[(\d+)\]$} [$inst getName] -> stem - index]} {
+        $inst rename "${stem}_$index"
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^(scan_(head|tail))\[(\d+)\]$} [$net getName] -> stem - index]} {
+        $net rename "${stem}_$index"
+    }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -70,8 +70,9 @@ puts "regions: stage 1 [llength $stage1] cells, stage 2 [llength $stage2] cells"
 
 # The bus wires between the stages cross the band unbuffered: a repeater would have no row to
 # sit on there. Synthesis leaves an inverter after each stage 1 register (its flops have only
-# QN), which joins stage 1, and the net from it to stage 2 is left alone by repair. The wire is
-# short enough for the slow corner.
+# QN), which joins stage 1, and the net from it to stage 2 is left alone by repair. The wire
+# runs the height of the die, so that inverter is raised to INVx6: run 9's INVx1 gave 0.79 ns
+# of slew at SS against the 0.32 ns limit.
 set stage2_cells {}
 foreach inst $stage2 {
     dict set stage2_cells [$inst getName] 1
@@ -89,6 +90,10 @@ foreach inst $stage1 {
             if {![$load isInputSignal] || [$load_inst getName] eq [$inst getName]} continue
             if {[dict exists $stage2_cells [$load_inst getName]]} {
                 $net setDoNotTouch 1
+                set driver [$iterm getInst]
+                if {[regexp {^INVx(1|2|3|4|5|p33|p67)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> - vt]} {
+                    $driver swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_$vt]
+                }
                 incr kept
                 set next NULL
                 break

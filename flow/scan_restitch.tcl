@@ -94,8 +94,8 @@ dict for {chain names} $chains {
     }
 
     # The head net leaves the scan_in buffer, the tail net enters the scan_out buffer
-    set head [[[$block findInst "scan_in_buffer\[$chain\]"] findITerm Y] getNet]
-    set tail_pin [[$block findInst "scan_out_buffer\[$chain\]"] findITerm A]
+    set head [[[$block findInst "scan_in_buffer_$chain"] findITerm Y] getNet]
+    set tail_pin [[$block findInst "scan_out_buffer_$chain"] findITerm A]
     foreach flop $flops {
         [$flop findITerm SI] disconnect
     }

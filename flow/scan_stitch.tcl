@@ -121,8 +121,8 @@ dict for {chain flops} $chains {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
-    set head [odb::dbNet_create $block "scan_head\[$chain\]"]
-    port_buffer "scan_in_buffer\[$chain\]" $net $head $scan_in
+    set head [odb::dbNet_create $block "scan_head_$chain"]
+    port_buffer "scan_in_buffer_$chain" $net $head $scan_in
 
     set previous $head
     set position 1
@@ -165,11 +165,11 @@ dict for {chain flops} $chains {
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
     }
-    set tail [odb::dbNet_create $block "scan_tail\[$chain\]"]
+    set tail [odb::dbNet_create $block "scan_tail_$chain"]
     $scan_out connect $tail
     set held [$previous isDoNotTouch]
     $previous setDoNotTouch 0
-    port_buffer "scan_out_buffer\[$chain\]" $previous $tail $scan_out
+    port_buffer "scan_out_buffer_$chain" $previous $tail $scan_out
     $previous setDoNotTouch $held
     puts "scan_stitch: chain $chain, [llength $flops] flops"
 }

@@ -1,11 +1,14 @@
 Runs
 ====
 
-One row per flow run that decided something. WNS and TNS are setup at the
-slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 30 ps of
-uncertainty, from flow/report_placed.tcl; hold is the worst hold slack there.
-Overflow and DRC count need routing, which no run has reached yet. Area is
-standard cells plus macros over the core.
+One row per flow run that decided something. Up to run 7, WNS and TNS are
+setup at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
+30 ps of uncertainty, from flow/report_placed.tcl, and hold is the worst hold
+slack there. From run 9 on they are the full sign-off run's figures
+(extracted parasitics, propagated clocks, func mode at SS for setup, every
+mode and corner for hold). Overflow is the global router's, DRC the detailed
+router's final count and the sign-off DRC verdict. Area is standard cells
+plus macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +78,34 @@ standard cells plus macros over the core.
      - 
      - 
 
+   * - 8
+     - clock tree; global routing stopped after 50 iterations
+     - 1,425 hold buffers at the tree
+     - +6.1 (tree stage)
+     - 
+     - +10.0 (tree stage)
+     - not converging (tree non-default rules)
+     - 
+     - 
+   * - 9
+     - GDS, ECO round, full sign-off run (SIGNOFF FAIL, nine checks open)
+     - 67,554 placed
+     - -5.3
+     - -44.3
+     - -11.9 func FF, -122 shift SS
+     - 0
+     - 0 router, sign-off DRC passes
+     - 47.9%
+
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
 TNS 0, hold +12.0 ps at placement. It needed no record of its own.
 
 Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
-(run 4), run_05_first_clock_tree.rst (run 5) and run_06_clock_tree_hold.rst
-(run 6).
+(run 4), run_05_first_clock_tree.rst (run 5), run_06_clock_tree_hold.rst
+(run 6), run_08_restitch_and_trunk.rst (run 8) and run_09_first_route.rst
+(run 9, with the sign-off excerpts).
+
+RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
+and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um
+core, typed into flow/config.mk.

@@ -61,3 +61,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by location after global placement"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.ack_toggle", "u_cfg_bridge.ahb_up", "u_cfg_bridge.core_up", "u_cfg_bridge.req_toggle"]
+reason = "toggles and link flags of the AHB command link, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cmd_word", "u_ahb_slave.g_data[*].value", "u_cfg_bridge.cmd_data"]
+reason = "command word, DATA0-7 and the reply are held still while the toggle that enables their capture passes its synchronizer"
+
+# UNUSED INPUT BITS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "descriptor bits 31:24 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pay_tkeep"]
+reason = "the descriptor's byte count governs which payload bytes are valid, so tkeep is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the registers are 32-bit words, and NONSEQ and SEQ transfers are handled alike"

@@ -10,38 +10,49 @@ states and exchange contexts. The chip's 256-bit receive DMA bus passes through
 two register stages. The block is one flat level on ASAP7 at 1.0 GHz, with 13
 SRAM macros and about 56,000 placed cells.
 
-![Placed block: round units (red flops) along the south edge beside their key RAMs, GHASH (blue) north-east, frame_builder (green) north-west, the FIFO banks on the east edge, the empty rxdma band with its two stages](runs/placed.png)
+![Routed block, run 9: M2 (grey) to M7 (violet) drawn from the bottom up; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
 
-The picture is the placed block of run 4 (cells coloured by unit where
-synthesis kept the name, grey otherwise; macros outlined).
+The picture is the final GDS of run 9, drawn by scripts/gds_image.py. The
+placed block by unit is in runs/placed.png.
 
 ## Status
 
-The trial netlist is placed on its designed floorplan and meets placed
-timing. The first clock-tree runs stopped (run 5 in legalization, run 6 in
-hold repair of the scan hops), and routing, GDS and the full sign-off run have
-not been done yet, so the block is **not signed off**. Figures that rest on the SRAM views are estimates, since
-those views are typical only.
+The block has been taken to a routed GDS (run 9) and through a full
+sign-off run, and it is **not signed off**. That run ended SIGNOFF FAIL only
+because fourteen pending rows written before routing had become stale (their
+checks passed), and nine checks stay open with their figures in
+signoff/pending. The DRC deck ran on 92 of the die's 459 windows, as the
+command draws them. Figures that rest on the SRAM views are
+estimates, since those views are typical only.
+
+RTL freeze: the RTL of commit 9cce983 is frozen. Synthesis gives 56,092
+cells (13 of them macros). The outline is a die of 265.248 x 166.320 um
+(44,116 um2) around a core of 263.088 x 164.160 um, typed into
+flow/config.mk. It holds the synthesized cells and macros at 45.7% (flops at
+the size of their scan twins), 1.6:1, long edges north and south. From here
+an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench +test=workload, CI at 81114b2 |
-| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, every frame without back-pressure, CI at 81114b2 |
-| Placed setup WNS at SS, ideal clocks, 5% OCV (trial netlist) | -50 ps | +32.4 ps, TNS 0 (run 4 gave +4.7 ps) | run 7, CI at a05cb8b |
-| Placed hold at SS | 0 ps | +12.0 ps | run 7 |
-| Utilization at placement | 46% | 46.0% | run 4 |
-| SLVT share of standard cells | 25% | 0% at placement | run 4, scripts/check_floorplan.tcl |
-| Core-clock skew | 80 ps | not measured, no clock tree yet | |
-| Static IR drop | 2% per rail | not measured | |
-| Every fifth M7 track empty | 0 violations | 829 tracks reserved before the grid; routed count not measured | run 4 |
-| Clock non-leaf nets on M6 and M7 | 0 violations | not measured, no clock tree yet | |
-| One site of padding beside cells of five or more signal pins | 0 violations | placed check passes; routed count not measured | run 4 |
-| Port budgets (desc/pay 400 ps, frm 500, rxdma 450, AHB 2.0 ns) | as locked | early sign-off passes on the placed database | run 4 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (default draw) | CI at 81114b2 |
-| Coverage | 90% lines and branches | passes | CI at 81114b2 |
+| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | full sign-off, run 9 (flow of 399425c) |
+| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | full sign-off, run 9 |
+| Setup slack, extracted, 5% OCV, func at SS | 0 ps | -5.3 ps (16 port endpoints from frm_ready) | full sign-off, run 9 |
+| Hold slack, func at FF | 0 ps | -11.9 ps (one scan input) | full sign-off, run 9 |
+| Hold slack, shift | 0 ps | -122 ps on the AHB command crossing, unconstrained in shift.sdc until after run 9 | full sign-off, run 9 |
+| Utilization, synthesized / final | 46% / at most 70% | 45.7% / 47.9% | scripts/check_utilization.tcl, run 9 |
+| SLVT share of standard cells | 25% | 0.35% | scripts/check_vt.tcl, run 9 |
+| Core-clock skew over flops and macro pins | 80 ps | 165.8 ps SS, 132.0 ps FF | scripts/check_skew.tcl, run 9 |
+| Clock-pin slew at TT (signoff) | 60 ps | 216.7 ps on the keystream-buffer gated trees | full sign-off, run 9 |
+| Static IR drop | 2% per rail | not measured (sign-off's power check could not read the parasitics) | run 9 |
+| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 9 |
+| Clock non-leaf nets on M6 and M7 | 0 violations | 520 of 572 nets | scripts/check_rules.tcl, run 9 |
+| One site of padding beside cells of five or more signal pins | 0 violations | 0 (12,829 cells) | scripts/check_rules.tcl, run 9 |
+| Routing, DRC, LVS (metal traced to pins), equivalence, gate-level bench | clean | pass | full sign-off, run 9 |
+| Mutants | 26 of 30, 14 of 20 | pass | full sign-off, run 9 |
+| Coverage | 90% lines and branches | pass | full sign-off, run 9 |
 
-What fails in a full sign-off run today is listed in signoff/pending: every
-check that needs the clock tree, the routed database or the GDS.
+What fails today is listed in signoff/pending with its figure, and the
+records in runs/ give the causes found so far.
 
 ## Using it
 
@@ -68,6 +79,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | Flow stages, databases under build/flow/ |
 | `make place-timing`, `make place-check`, `make check-floorplan` | Placed timing by unit, placed-design checks, floorplan and scan check |
 | `make cts`, `make grt`, `make route` | Clock tree, global and detailed routing |
+| `make layout-picture` | Picture of the final GDS (scripts/gds_image.py, KLayout) |
 | `make eco`, `make final` | ECO round on the routed block (flow/eco.tcl), then fill, GDS and the final database |
 | `make signoff` | From a clean checkout: the flow to GDS, `signoff run` on every check (recorded in runs/signoff.csv), and the own checks below with their bad inputs (scripts/signoff.sh) |
 | `make four-state`, `make scan-shift` | Four-state reset check (Icarus) on the RTL, shift through all 16 chains of the placed netlist |
