@@ -76,7 +76,7 @@ reason = "each reset is asserted asynchronously and released through its own two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.cmd_word", "u_ahb_slave.g_data[*].value", "u_cfg_bridge.cmd_data"]
+from = ["u_ahb_slave.cmd_word", "u_ahb_slave.g_data[*].value", "u_cfg_bridge.cmd_data", "u_cfg_bridge.reply_refused"]
 reason = "command word, DATA0-7 and the reply are held still while the toggle that enables their capture passes its synchronizer"
 
 # UNUSED INPUT BITS
