@@ -22,7 +22,10 @@ sign-off run, and it is **not signed off**. That run ended SIGNOFF FAIL only
 because fourteen pending rows written before routing had become stale (their
 checks passed), and nine checks stay open with their figures in
 signoff/pending. The DRC deck ran on 92 of the die's 459 windows, as the
-command draws them. Figures that rest on the SRAM views are
+command draws them. Run 9 was built stage by stage in one build folder, each
+stage with the scripts of its time (the tree and routing from 0e7c2cb, the
+ECO round from 399425c), and `make signoff` then ran on it; a run of `make
+signoff` from a clean checkout has not been made yet. Figures that rest on the SRAM views are
 estimates, since those views are typical only.
 
 RTL freeze: the RTL of commit 9cce983 is frozen. Synthesis gives 56,092
