@@ -105,6 +105,15 @@ plus macros over the core.
      - 0
      - 2,029 when killed
      - 
+   * - 11
+     - detailed routing; ECO round stopped (RSZ-0074)
+     - 
+     - -127.8 (ECO read, before repair)
+     - 
+     - -93.4 (ECO read)
+     - 0
+     - 0 router
+     - 
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -113,7 +122,7 @@ TNS 0, hold +12.0 ps at placement. It needed no record of its own.
 Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 (run 4), run_05_first_clock_tree.rst (run 5), run_06_clock_tree_hold.rst
 (run 6), run_08_restitch_and_trunk.rst (run 8) and run_09_first_route.rst
-(run 9, with the sign-off excerpts) and run_10_out_of_memory.rst (run 10).
+(run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10) and run_11_trunk_guides.rst (run 11).
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um

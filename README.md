@@ -25,7 +25,9 @@ signoff/pending. The DRC deck ran on 92 of the die's 459 windows, as the
 command draws them. Run 9 was built stage by stage in one build folder, each
 stage with the scripts of its time (the tree and routing from 0e7c2cb, the
 ECO round from 399425c), and `make signoff` then ran on it; a run of `make
-signoff` from a clean checkout has not been made yet. Figures that rest on the SRAM views are
+signoff` from a clean checkout has not been made yet. Runs 10 and 11 routed
+the clock trunk again to meet the clock-layer rule and stopped before a new
+sign-off run (runs/run_10_out_of_memory.rst, runs/run_11_trunk_guides.rst). Figures that rest on the SRAM views are
 estimates, since those views are typical only.
 
 RTL freeze: the RTL of commit 9cce983 is frozen. Synthesis gives 56,092
@@ -48,7 +50,7 @@ an RTL change needs a reason from a report, a review or a failing test.
 | Clock-pin slew at TT (signoff) | 60 ps | 216.7 ps on the keystream-buffer gated trees | full sign-off, run 9 |
 | Static IR drop | 2% per rail | not measured (sign-off's power check could not read the parasitics) | run 9 |
 | Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 9 |
-| Clock non-leaf nets on M6 and M7 | 0 violations | 520 of 572 nets | scripts/check_rules.tcl, run 9 |
+| Clock non-leaf nets on M6 and M7 | 0 violations | 520 of 572 nets (515 in run 11, routed only) | scripts/check_rules.tcl, run 9 |
 | One site of padding beside cells of five or more signal pins | 0 violations | 0 (12,829 cells) | scripts/check_rules.tcl, run 9 |
 | Routing, DRC, LVS (metal traced to pins), equivalence, gate-level bench | clean | pass | full sign-off, run 9 |
 | Mutants | 26 of 30, 14 of 20 | pass | full sign-off, run 9 |
