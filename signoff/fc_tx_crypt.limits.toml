@@ -74,3 +74,11 @@ max = 560
 [[goal]]
 figure = "bench_tag_latency"    # last payload beat to ICV and CRC in the FIFO
 max = 18
+
+# OUTLINE
+# Fixed at RTL freeze: die 265.248 x 166.320 um, 46% of the core for the synthesized cells and
+# macros at 1.6:1, long edges north and south
+[[goal]]
+figure = "die_area_um2"
+min = 44110
+max = 44122
