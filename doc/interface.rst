@@ -492,4 +492,8 @@ Software rules
 - Repeat a command answered ERROR with reason 2. Every command writes absolute
   values, so a repeat is safe.
 - After a core reset, an association that was exhausted before it is no
-  longer flagged. Rewrite its counter or its keys before enabling it again.
+  longer flagged, and its counter stays one past the last IV sent. Rewrite
+  its counter or its keys before enabling it again. The block does not
+  enforce this. An enable without either is accepted, and the next frame
+  restarts at sequence number 0 under the same key. Its IV is still new,
+  but the receiver sees the sequence number wrap.

@@ -446,7 +446,8 @@ Each counterexample is a testbench case.
        restarts at sequence number 0 under the same key.
      - Software rule. The IV still moves on, so no (key, IV) pair repeats,
        but the receiver sees the sequence number wrap.
-     - no testbench case, listed as an open weakness
+     - +test=exhaust_reset (an extra bench run, read by the coverage and
+       mutant checks), kept as a weakness of the software rule
 
 Clocks and resets
 -----------------
@@ -645,15 +646,32 @@ register tree afterwards. Clock wires are estimated with M5's resistance
 (19 ohm/um), between the trunk's M6 and M7 and the leaves' lower layers,
 where the platform's default assumes 51 ohm/um.
 
+The tree builder draws each tree as an H-tree over its sinks, and a tap that
+lands on a key RAM is moved to the nearest free site, up to 60 um from the
+flops it drives. After the tree is built we move every buffer and inverter of
+the trees to the median of its loads, leaves first, and remove the dummy
+loads. Leaf wires then stay within a cluster, and the distance moves to the
+upper nets, which route on M6 and M7.
+
+The global router keeps its clock layer range only for nets without a
+register clock pin, so a net into a clock gate routes on any layer, and the
+range is only a cost where it applies. After global routing we therefore
+rewrite the guides of every non-leaf core_clk net. A run on M2 or M4 moves to
+M6, a run on M3 or M5 moves to M7, and each pin keeps a via stack in its own
+routing cell. The flow stops if a trunk guide below M6 remains.
+
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every fifth M7 track, counted from the first M7 track at the west edge,
   is blocked across the die before any routing, power included.
 - Core clock nets from the root to the inputs of the last buffer level route
-  on M6 and M7, apart from pin access. Pin access is the via stack and the M1
-  to M5 segments, at most 2 um long in total, between a clock pin and the
-  first M6 or M7 shape of its net.
+  on M6 and M7, apart from pin access. Such a net drives at least one buffer,
+  inverter or clock gate whose output is loaded, so the tree builder's dummy
+  loads (inverters with a floating output) do not make a leaf net non-leaf.
+  Pin access is the via stack above a pin and the M1 to M5 wire within 2.0 um
+  of a pin, measured along the wire. Any other wire of such a net on M1 to M5
+  is a violation.
 - Every cell with five or more signal pins (scan flops, AOI22 and larger)
   gets one site of padding on each side at every legalization.
 

@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/fc_tx_crypt/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fc_tx_crypt/base/6_final.odb"
 gds = "build/flow/results/asap7/fc_tx_crypt/base/6_final.gds"
 
+# EXTRA BENCH RUNS
+# design.json already holds the twelve runs a bench may have.
+[[extra_bench]]
+top = "fc_tx_crypt_tb"
+files = ["tb/*.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=exhaust_reset"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

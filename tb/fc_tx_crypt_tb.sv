@@ -1571,6 +1571,91 @@ module fc_tx_crypt_tb;
       resync_state(assoc_a, 1'b0);
     endtask
 
+    // Core reset after exhaustion, re-enabled first without a counter write and then by the software rule
+    static task automatic test_exhaust_reset();
+      int exchanges [$] = '{90, 91};
+      bit [63:0] kept;
+      bit [255:0] data;
+      astate_t state;
+      astate_t read_back;
+      int first_new;
+      watchdog_limit = 60000.0;
+      setup_two(exchanges);
+
+      // exhausted by the second of three frames
+      assoc_control(assoc_a, 1'b0);
+      state.counter = {16'h0000, 16'(random32()), 32'hffff_fffe};
+      kept = {state.counter[63:32] + 32'd1, 32'h0000_0000};
+      write_state(assoc_a, 4'b0100, state);
+      assoc_control(assoc_a, 1'b1);
+      push_descriptor(90, 2 * MAX_PAYLOAD + 100, random32());
+      push_descriptor(91, 100, random32());
+      wait_drained();
+      check_status(assoc_a, 1'b0, 1'b1, 0);
+      resync_state(assoc_a, 1'b0);
+      assoc_control(assoc_a, 1'b1, ERROR);
+
+      // core reset clears exhausted and keeps the counter
+      @(negedge core_clk);
+      reset_pulse(1'b1, 1'b0);
+      settle_after_reset();
+      check_status(assoc_a, 1'b0, 1'b0, 0);
+      check_status(assoc_b, 1'b0, 1'b0, 0);
+      command_expect(OP_STATE_READ, 4'h0, 16'(assoc_a), '0, 0, 8, OKAY, data);
+      read_back = astate_t'(data);
+      if (read_back.counter != kept)
+        fail($sformatf("STATE_READ %0d after core reset: counter %016h, expected %016h kept", assoc_a,
+                       read_back.counter, kept));
+      resync_state(assoc_a, 1'b0);
+
+      // enable without a counter write: accepted, and the sequence number starts again at 0
+      assoc_control(assoc_a, 1'b1);
+      assoc_control(assoc_b, 1'b1);
+      first_new = expect_queue.size();
+      push_descriptor(90, 2 * MAX_PAYLOAD + 8, random32());
+      push_descriptor(91, 40, random32());
+      for (int f = 0; f < 3; f++) begin
+        expected_frame entry = expect_queue[first_new + f];
+        bit [31:0] sequence_number = {entry.words[3][39:32], entry.words[3][47:40], entry.words[3][55:48],
+                                      entry.words[3][63:56]};
+        if (entry.assoc != assoc_a || entry.iv != kept + 64'(f) || sequence_number != 32'(f))
+          fail($sformatf("frame %0d after the enable: predicted IV %016h and sequence number %08h, expected %016h and %08h",
+                         f, entry.iv, sequence_number, kept + 64'(f), f));
+      end
+      wait_drained();
+      if (wire_next_iv[assoc_a] != kept + 64'd3)
+        fail($sformatf("association %0d: next IV on the link %016h, expected %016h", assoc_a, wire_next_iv[assoc_a],
+                       kept + 64'd3));
+      check_status(assoc_a, 1'b1, 1'b0, 0);
+      resync_state(assoc_a, 1'b0);
+
+      // exhausted again, then new keys and a counter write before the enable
+      assoc_control(assoc_a, 1'b0);
+      state.counter = {kept[63:32], 32'hffff_ffff};
+      write_state(assoc_a, 4'b0100, state);
+      assoc_control(assoc_a, 1'b1);
+      push_descriptor(90, 64, random32());
+      push_descriptor(90, 64, random32());
+      wait_drained();
+      check_status(assoc_a, 1'b0, 1'b1, 0);
+      @(negedge core_clk);
+      reset_pulse(1'b1, 1'b0);
+      settle_after_reset();
+      load_keys(assoc_a, {random64(), random64(), random64(), random64()});
+      state.counter = {16'h0000, 16'(random32()), 1'b0, 31'(random32())};
+      write_state(assoc_a, 4'b0100, state);
+      assoc_control(assoc_a, 1'b1);
+      assoc_control(assoc_b, 1'b1);
+      push_descriptor(90, 500, random32());
+      push_descriptor(91, 500, random32());
+      wait_drained();
+      if (wire_next_iv[assoc_a] != state.counter + 64'd1)
+        fail($sformatf("association %0d: next IV on the link %016h, expected %016h", assoc_a, wire_next_iv[assoc_a],
+                       state.counter + 64'd1));
+      check_status(assoc_a, 1'b1, 1'b0, 0);
+      check_status(assoc_b, 1'b1, 1'b0, 0);
+    endtask
+
     // Core reset alone in mid-traffic, with the AES chain full and running, then full and stalled
     static task automatic test_core_reset();
       int exchanges [$] = '{60, 61, 62};
@@ -1910,6 +1995,7 @@ module fc_tx_crypt_tb;
       "ahb_traffic":    bench::test_ahb_traffic();
       "tlast":          bench::test_tlast();
       "exhaust":        bench::test_exhaust();
+      "exhaust_reset":  bench::test_exhaust_reset();
       "core_reset":     bench::test_core_reset();
       "ahb_reset":      bench::test_ahb_reset();
       "reset_sweep":    bench::test_reset_sweep();
