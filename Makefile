@@ -62,3 +62,4 @@ layout-picture:
 # OWN CHECKS
 -include scripts/checks.mk
 -include scripts/rules.mk
+-include scripts/views.mk

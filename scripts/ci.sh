@@ -25,7 +25,8 @@ flow_group() {
 # MODEL
 model_group() {
     python3 model/test_model.py >"$LOGS/model.log" 2>&1 || return 1
-    make --no-print-directory four-state four-state-bad >"$LOGS/four_state.log" 2>&1
+    make --no-print-directory four-state four-state-bad >"$LOGS/four_state.log" 2>&1 || return 1
+    make --no-print-directory check-integration check-integration-bad >"$LOGS/integration.log" 2>&1
 }
 
 function_group & function_pid=$!

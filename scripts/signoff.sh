@@ -17,6 +17,13 @@ pending_row() {
     grep -qE "^$1[[:space:]]" "$PENDING"
 }
 
+# HAND-OFF VIEWS
+# Built before the command, whose rebuilt check compares them with the committed ones
+if ! make --no-print-directory views VIEWS_THREADS="$THREADS" >"$LOGS/views.log" 2>&1; then
+    echo "FAIL views (log $LOGS/views.log)"
+    failed=$((failed + 1))
+fi
+
 # SIGNOFF COMMAND
 signoff run "$CONFIG" -j "$THREADS" --out "$OUT" --record >"$LOGS/signoff.log" 2>&1
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOGS/signoff.log" | tail -n 1)
@@ -55,12 +62,13 @@ own check_skew make --no-print-directory check-skew RULES_SPEF_SS="$SPEF_SS" RUL
 own check_vt make --no-print-directory check-vt
 own four_state make --no-print-directory four-state
 own scan_shift make --no-print-directory scan-shift SCAN_SHIFT_ODB="$RESULTS/6_final.odb"
+own check_integration make --no-print-directory check-integration
 
 # BAD INPUTS
-own own_checks_bad_inputs make --no-print-directory check-own-tests four-state-bad scan-shift-bad \
+own own_checks_bad_inputs make --no-print-directory check-own-tests four-state-bad scan-shift-bad check-integration-bad \
     SCAN_SHIFT_ODB="$RESULTS/6_final.odb"
 
-for name in signoff check_utilization check_rules check_skew check_vt four_state scan_shift own_checks_bad_inputs; do
+for name in signoff check_utilization check_rules check_skew check_vt four_state scan_shift check_integration own_checks_bad_inputs; do
     [ -f "$LOGS/$name.log" ] && { echo "--- $name"; tail -n 12 "$LOGS/$name.log"; }
 done
 echo "make signoff: $failed failed"

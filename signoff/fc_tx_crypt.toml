@@ -15,6 +15,20 @@ files = ["tb/*.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=exhaust_reset"]
 
+# HAND-OFF VIEWS
+# make views writes them from the final database; views/ keeps the copies handed to integration
+[[rebuilt]]
+committed = "views/fc_tx_crypt.lef"
+built = "build/views/fc_tx_crypt.lef"
+
+[[rebuilt]]
+committed = "views/fc_tx_crypt_ss.lib"
+built = "build/views/fc_tx_crypt_ss.lib"
+
+[[rebuilt]]
+committed = "views/fc_tx_crypt_ff.lib"
+built = "build/views/fc_tx_crypt_ff.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
