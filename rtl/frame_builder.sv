@@ -143,6 +143,8 @@ module frame_builder (
     logic         frame_drop;
     logic         frame_wraps;
     logic [23:0]  f_ctl;
+    logic [8:0]   fr_c_words_q;
+    logic [191:0] fr_fc_header_q;
 
     logic         unused_desc_bits;
 
@@ -575,12 +577,12 @@ module frame_builder (
             fr_p_bytes       <= frame_bytes;
             fr_pad_len       <= frame_pad;
             fr_next_header   <= state_word[135:128];
-            fr_c_bytes       <= {frame_c_words, 3'b100};
+            fr_c_words_q     <= frame_c_words;
             fr_nb            <= frame_c_words[8:1] + 8'd1;
             fr_trailer_only  <= !frame_c_words[0] && (frame_pad >= 3'd2);
             fr_first_of_desc <= cut_first;
             fr_last_of_desc  <= frame_last;
-            fr_fc_header     <= {ctx_word[55:48], ctx_word[23:0], 8'h00, ctx_word[47:24],
+            fr_fc_header_q   <= {ctx_word[55:48], ctx_word[23:0], 8'h00, ctx_word[47:24],
                                  ctx_word[63:56], f_ctl, ctx_word[103:96], 8'h00,
                                  ctx_word[119:104], ctx_word[79:64], ctx_word[95:80], cut_offset};
             fr_spi           <= state_word[31:0];
@@ -589,6 +591,11 @@ module frame_builder (
             fr_salt          <= state_word[63:32];
         end
     end
+
+    // Bits that always load 1 are not stored. Synthesis ties such flops without a reset to 1,
+    // which leaves the netlist with fewer registers than the RTL.
+    assign fr_c_bytes   = {fr_c_words_q, 3'b100};
+    assign fr_fc_header = {fr_fc_header_q[191:100], 1'b1, fr_fc_header_q[98:0]};
 
     // COMMAND AND REQUEST OUTPUTS
     assign cmd_rdata      = state_word;

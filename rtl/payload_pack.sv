@@ -495,7 +495,8 @@ module payload_pack (
     end
 
     assign use_payload = beat_final ? payload_mask : 16'hFFFF;
-    assign keep_cipher = beat_final ? cipher_mask : 16'hFFFF;
+    // Bytes 0 to 3 of a final block always carry cipher text, so their mask bits are not read
+    assign keep_cipher = beat_final ? {cipher_mask[15:4], 4'hF} : 16'hFFFF;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
