@@ -68,7 +68,12 @@ export PRE_DETAIL_ROUTE_TCL  = $(FC_FLOW)/padding.tcl
 # CLOCK TREE
 # Run 5 stacked BUFx24 gate buffers in the full gap between two key RAMs, where they could not
 # be legalized. Narrower buffers fit beside the logic they drive.
+# Leaf clusters of at most 16 sinks within 20 um keep each leaf wire short, where the builder's
+# own clustering gave keystream-buffer leaves of 4 to 12 flops spread over 60 um (run 9). With
+# level balancing the gated trees get as many levels as the free one.
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-sink_clustering_size 16 -sink_clustering_max_diameter 20 -buf_list {$(CTS_BUF_LIST)}
 # Port budgets follow the built tree, so the SDC is read again after it and timing repaired there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FC_FLOW)/post_cts.tcl

@@ -48,9 +48,16 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
         lassign $entry inst vt
         $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_$vt]
     }
-    repair_timing -setup -setup_margin 0 -verbose
+    # A repair that stops (run 11: RSZ-0074 on a partly rebuilt global route) leaves what it
+    # changed in place, and the round goes on to route it, so the figures below show the result
+    if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+        puts "eco: setup repair stopped: $message"
+    }
     unset_dont_use [get_lib_cells HB*]
-    repair_timing -hold -hold_margin 5 -verbose
+    if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+    fc::eco_report "after repair, before routing"
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"

@@ -39,6 +39,83 @@ proc fc::free_leaf_nets {port} {
     return $leaves
 }
 
+# LEAF BUFFERS BESIDE THEIR SINKS
+# The tree builder draws each tree as an H-tree over its sinks and moves a tap that falls on a
+# key RAM to the nearest free site. Run 9 had leaf buffers of the keystream-buffer trees up to
+# 60 um from their flops, with 216 ps of clock slew at TT on the leaf wires. Each leaf buffer is
+# moved to the median of its sinks, so that the distance goes to the net above it, which routes
+# on M6 and M7. The upper levels keep the builder's balanced places (moving them too spread the
+# free flops' arrivals from 53 to 93 ps). The dummy loads hung on leaf nets for the H-tree's
+# balance are removed, since they would stay where the buffer was.
+proc fc::loaded_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return $net
+        }
+    }
+    return ""
+}
+
+set depth_of {}
+set dummies {}
+set pending {}
+foreach port {core_clk hclk} {
+    lappend pending [list [[$block findBTerm $port] getNet] 0]
+}
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} continue
+        set output [fc::loaded_output $inst]
+        if {$output eq ""} {
+            if {![string match ICG* $master]} {
+                lappend dummies $inst
+            }
+            continue
+        }
+        if {![string match ICG* $master]} {
+            dict set depth_of [$inst getName] [list $inst $depth $output]
+        }
+        lappend pending [list $output [expr {$depth + 1}]]
+    }
+}
+foreach inst $dummies {
+    odb::dbInst_destroy $inst
+}
+
+set moved 0
+foreach entry [dict values $depth_of] {
+    lassign $entry inst depth output
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[dict exists $depth_of [$load getName]] || [string match ICG* [[$load getMaster] getName]]} {
+            set xs {}
+            break
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "post_cts: $moved leaf buffers moved to the median of their sinks, [llength $dummies] dummy loads removed"
+detailed_placement
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each macro gets a leaf buffer of its own beside its clock pins, a twin of the nearest leaf
 # buffer of the ungated register tree and fed from the same net, so that the macro is clocked
@@ -118,6 +195,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FC_FLOW)/fc_tx_crypt.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LEAF DRIVERS FOR BALANCE
+source $::env(FC_FLOW)/clock_balance.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # SCAN CHAINS BY CLOCK ARRIVAL

@@ -1,23 +1,151 @@
-# CLOCK TRUNK ROUTED AGAIN
-# Run 9's trunk left M6 and M7 on 520 of 572 non-leaf clock nets, although a plain global route
-# of the same tree keeps them there: the incremental routes after the stage's repairs do not
-# hold the clock layer range. The whole block is routed again here, after the repairs, so that
-# the guides that detailed routing follows carry the range.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
-global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_layers.rpt
+source $::env(FC_FLOW)/plan.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-set lower 0
-set trunk 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-    set layers {}
-    foreach guide [$net getGuides] {
-        dict incr layers [[$guide getLayer] getName]
+# CLOCK TRUNK GUIDES ON M6 AND M7
+# The router keeps its clock layer range only for nets with no register clock pin, so a net
+# into a clock gate routes on any layer, and the range is a preference even where it applies
+# (run 11: 515 of 572 trunk nets off M6 and M7). Every core_clk net from the root to the
+# inputs of the last buffer level therefore has its guides rewritten here: a run on M2 or M4
+# moves to M6, a run on M3 or M5 to M7, and each pin keeps a via stack inside its own routing
+# cell. Detailed routing follows the guides.
+proc fc::trunk_nets {port} {
+    set trunk {}
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] ne "OUTPUT" || [$output getSigType] in {POWER GROUND}} continue
+                set next [$output getNet]
+                if {$next eq "NULL" || [llength [$next getITerms]] < 2} continue
+                dict set trunk [$net getName] $net
+                lappend pending $next
+            }
+        }
     }
-    incr trunk
-    if {[dict exists $layers M4] && [dict get $layers M4] > 8} {
-        incr lower
+    return [dict values $trunk]
+}
+
+proc fc::cell_index {lines value} {
+    set low 0
+    set high [expr {[llength $lines] - 1}]
+    while {$low < $high} {
+        set middle [expr {($low + $high + 1) / 2}]
+        if {[lindex $lines $middle] <= $value} {
+            set low $middle
+        } else {
+            set high [expr {$middle - 1}]
+        }
+    }
+    return $low
+}
+
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set cell_x 0
+set cell_y 0
+for {set i 1} {$i < [llength $grid_x]} {incr i} {
+    set cell_x [expr {max($cell_x, [lindex $grid_x $i] - [lindex $grid_x [expr {$i - 1}]])}]
+}
+for {set i 1} {$i < [llength $grid_y]} {incr i} {
+    set cell_y [expr {max($cell_y, [lindex $grid_y $i] - [lindex $grid_y [expr {$i - 1}]])}]
+}
+set stack {M1 M2 M3 M4 M5 M6 M7}
+set lift {M2 M6 M3 M7 M4 M6 M5 M7}
+
+set trunk [fc::trunk_nets core_clk]
+set lifted 0
+foreach net $trunk {
+    # Routing cells that hold a pin of the net
+    set pin_cells {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set ix [fc::cell_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set iy [fc::cell_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict set pin_cells [list [lindex $grid_x $ix] [lindex $grid_y $iy] \
+            [lindex $grid_x [expr {$ix + 1}]] [lindex $grid_y [expr {$iy + 1}]]] 1
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set ix [fc::cell_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set iy [fc::cell_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict set pin_cells [list [lindex $grid_x $ix] [lindex $grid_y $iy] \
+                [lindex $grid_x [expr {$ix + 1}]] [lindex $grid_y [expr {$iy + 1}]]] 1
+        }
+    }
+
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$guide isConnectedToTerm] && [$box dx] <= $cell_x && [$box dy] <= $cell_y} {
+            dict set pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        }
+    }
+
+    # Runs below M6 outside the pin cells move up; the rest of the guides stay
+    set guides {}
+    set terms {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$guide isConnectedToTerm]} {
+            dict set terms [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        }
+        set layer [[$guide getLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set run [expr {[[$guide getViaLayer] getName] eq $layer}]
+        if {[dict exists $lift $layer] && ![dict exists $pin_cells $rect]} {
+            set layer [dict get $lift $layer]
+            incr lifted
+        }
+        dict set guides [list $layer {*}$rect] [list [$guide isCongested] $run]
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    dict for {cell -} $pin_cells {
+        foreach layer $stack {
+            if {![dict exists $guides [list $layer {*}$cell]]} {
+                dict set guides [list $layer {*}$cell] {0 0}
+            }
+        }
+    }
+    dict for {key flags} $guides {
+        lassign $key layer x1 y1 x2 y2
+        lassign $flags congested run
+        set index [lsearch $stack $layer]
+        set via_layer [lindex $stack [expr {$run ? $index : min($index + 1, [llength $stack] - 1)}]]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+            [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        if {[dict exists $terms $key]} {
+            $guide setIsConnectedToTerm 1
+        }
     }
 }
-puts "post_global_route: $lower of $trunk clock nets keep more than eight M4 guide cells"
+
+# Trunk guides below M6 longer than one routing cell, after the rewrite
+set lower 0
+foreach net $trunk {
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        if {$layer in {M2 M3 M4 M5} && ([$box dx] > $cell_x || [$box dy] > $cell_y)} {
+            incr lower
+        }
+    }
+}
+puts "post_global_route: $lifted guides of [llength $trunk] trunk nets moved to M6 and M7, $lower trunk guides left below M6 beyond one routing cell"
+if {$lower} {
+    utl::error FLW 912 "post_global_route: trunk guides below M6 remain"
+}

@@ -254,8 +254,10 @@ if {![llength $reserved]} {
 
 # RULE 2: CLOCK LAYERS
 # The tree is traced from core_clk through every cell that passes the clock on (a combinational
-# arc from the loaded pin, as in buffers, inverters and clock gates). A net is a non-leaf net
-# when one of its loads is such a cell.
+# arc from the loaded pin, as in buffers, inverters and clock gates) to a loaded output. A net is
+# a non-leaf net when one of its loads is such a cell. The tree builder's dummy loads (inverters
+# hung on a leaf net for capacitance, with nothing on their output) pass no clock on: the net
+# that carries them is a leaf net, as the one beside it without them.
 proc passes_clock {iterm} {
     set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
     if {$cell eq "NULL" || $cell eq ""} {
@@ -280,19 +282,23 @@ while {[llength $queue]} {
     dict set tree_nets [$net getName] $net
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![passes_clock $iterm]} continue
-        dict set trunk [$net getName] $net
+        set outputs {}
         foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] > 1} {
+                lappend outputs [$output getNet]
             }
         }
+        if {![llength $outputs]} continue
+        dict set trunk [$net getName] $net
+        lappend queue {*}$outputs
     }
 }
 
 # Graph of one wire: nodes are layer and point, edges are segments (with their length) and vias.
-# Nodes on M6 and M7 are upper nodes. The lower part of the graph (M1 to M5) splits into pieces;
-# a piece may carry pin access, which is the path from each pin to the nearest upper node, up to
-# pin_access long. The rest of a piece's length is an offence.
+# Pin access is the wire on M1 to M5 within pin_access of a pin, measured along the wire over the
+# lower layers (vias count no length). Lower wire farther than that from every pin is an offence,
+# whether or not it reaches M6 or M7.
 set pin_access [fc::dbu 2.0]
 set upper_layers {M6 M7}
 
@@ -347,78 +353,36 @@ proc lower_length {net} {
     global pin_access upper_layers
     set edges [wire_graph [$net getWire]]
     set neighbours {}
-    set lower {}
+    set segments {}
     foreach edge $edges {
         lassign $edge from to length layer
+        if {[lindex $from 0] in $upper_layers || [lindex $to 0] in $upper_layers} continue
         dict lappend neighbours $from [list $to $length $layer]
         dict lappend neighbours $to [list $from $length $layer]
+        if {$layer ne "via"} {
+            lappend segments [list $from $to $length]
+        }
     }
-    set pins {}
+
+    # Distance along the lower wire from the nearest pin, from every pin node at once
+    set best {}
+    set open {}
     foreach node [dict keys $neighbours] {
         lassign $node layer x y
         foreach box [pin_boxes_cached $net] {
             lassign $box pin_layer x1 y1 x2 y2
             if {$layer eq $pin_layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-                lappend pins $node
+                dict set best $node 0
+                lappend open [list 0 $node]
                 break
             }
         }
     }
-
-    # Lower pieces: connected over M1 to M5 segments and vias, stopping at upper nodes
-    set seen {}
-    set excess 0
-    foreach node [dict keys $neighbours] {
-        if {[lindex $node 0] in $upper_layers || [dict exists $seen $node]} continue
-        set piece [list $node]
-        set length 0
-        set touches 0
-        dict set seen $node 1
-        for {set i 0} {$i < [llength $piece]} {incr i} {
-            foreach next [dict get $neighbours [lindex $piece $i]] {
-                lassign $next other edge_length layer
-                if {[lindex $other 0] in $upper_layers} {
-                    set touches 1
-                    continue
-                }
-                if {$layer ne "via"} {
-                    set length [expr {$length + $edge_length}]
-                }
-                if {![dict exists $seen $other]} {
-                    dict set seen $other 1
-                    lappend piece $other
-                }
-            }
-        }
-
-        # Every edge was counted from both ends
-        set length [expr {$length / 2}]
-        set allowed 0
-        if {$touches} {
-            foreach pin $pins {
-                if {$pin in $piece} {
-                    set allowed [expr {$allowed + min($pin_access, [distance_up $neighbours $pin])}]
-                }
-            }
-        }
-        set excess [expr {$excess + max(0, $length - $allowed)}]
-    }
-    return $excess
-}
-
-# Shortest path over the lower layers from a pin node to an upper node
-proc distance_up {neighbours start} {
-    global upper_layers
-    set best [dict create $start 0]
-    set open [list [list 0 $start]]
     while {[llength $open]} {
         set open [lsort -integer -index 0 $open]
         lassign [lindex $open 0] distance node
         set open [lrange $open 1 end]
         if {$distance > [dict get $best $node]} continue
-        if {[lindex $node 0] in $upper_layers} {
-            return $distance
-        }
         foreach next [dict get $neighbours $node] {
             lassign $next other length layer
             set total [expr {$distance + ($layer eq "via" ? 0 : $length)}]
@@ -428,7 +392,20 @@ proc distance_up {neighbours start} {
             }
         }
     }
-    return 1e12
+
+    # Each segment is pin access up to pin_access from either end
+    set excess 0
+    foreach segment $segments {
+        lassign $segment from to length
+        set covered 0
+        foreach node [list $from $to] {
+            if {[dict exists $best $node]} {
+                set covered [expr {$covered + max(0, $pin_access - [dict get $best $node])}]
+            }
+        }
+        set excess [expr {$excess + max(0, $length - $covered)}]
+    }
+    return $excess
 }
 
 proc pin_boxes_cached {net} {

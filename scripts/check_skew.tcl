@@ -85,9 +85,10 @@ proc arc_roles {iterm} {
 set tree_nets {}
 set sinks [dict create flop {} gate {} macro {}]
 set others {}
-set queue [list [$block findNet core_clk]]
+set domain_of [dict create]
+set queue [list [list [$block findNet core_clk] free]]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net domain
     set queue [lrange $queue 1 end]
     if {[dict exists $tree_nets [$net getName]]} continue
     dict set tree_nets [$net getName] $net
@@ -98,16 +99,20 @@ while {[llength $queue]} {
         set roles [arc_roles $iterm]
         if {"combinational" in $roles} {
             set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+            set below $domain
             if {![$cell is_buffer] && ![$cell is_inverter]} {
                 dict lappend sinks gate $name
+                dict set domain_of $name $domain
+                set below [$inst getName]
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
+                    lappend queue [list [$output getNet] $below]
                 }
             }
         } elseif {"Reg Clk to Q" in $roles || "setup" in $roles} {
             dict lappend sinks [expr {[[$inst getMaster] isBlock] ? "macro" : "flop"}] $name
+            dict set domain_of $name [expr {[[$inst getMaster] isBlock] ? "macro" : $domain}]
         } else {
             lappend others $name
         }
@@ -211,6 +216,17 @@ foreach corner {ss ff} {
             lappend spread [format "%s %.0f to %.0f" $group [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
         }
     }
+    # Arrivals by sink group: free flops, the flops below each clock gate, and macro pins
+    set groups [dict create]
+    dict for {name value} $register_times {
+        dict lappend groups [dict get $domain_of $name] $value
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set values [dict get $groups $group]
+        puts [format "group %-3s %-60s %5d sinks, %6.1f to %6.1f ps, mean %6.1f" $corner $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]]
+    }
+
     item skew_$corner [expr {$skew <= $limit}] [format "%.1f ps over %d sinks (limit %.0f ps), earliest %s %.1f, latest %s %.1f; %s" \
         $skew [dict size $register_times] $limit $early_pin $early $late_pin $late [join $spread {, }]]
 }

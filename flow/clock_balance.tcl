@@ -1,0 +1,192 @@
+# LEAF DRIVER TUNING
+# The tree builder balances each tree on its own and gated trees against the free one only
+# coarsely: run 12's tree spread core_clk over 125 ps at SS, 75 ps of it inside the free tree.
+# Each leaf driver (the buffer that drives register clock pins) steps along a ladder of buffers,
+# from fast to slow, towards the median mean arrival of all leaves, a rung a pass, and steps back
+# where its clock pins' slew at SS would pass the bound below. Register sinks are the flops and
+# the SRAM clock pins below the driver.
+set ::fc_balance_slew_ps 65.0
+set ::fc_balance_tolerance_ps 6.0
+set ::fc_balance_passes 6
+set ::fc_balance_ladder {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+    BUFx4_ASAP7_75t_R}
+
+# Rising-edge figures in ps, the worst over the loaded corners (the slow one)
+proc fc::arrival_ps {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc fc::slew_ps {pin} {
+    return [get_property $pin slew_max_rise]
+}
+
+# Drivers of core_clk's tree with the register clock pins below them (sinks) and the pins their
+# own net loads (loads). Only height 1, which drives registers alone, is tuned.
+set order {}
+set children {}
+set own_pins {}
+set load_pins {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+set seen {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend order $net
+    set pins {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        set pin [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [[$load getMaster] getName]]} {
+            foreach output [$load getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    dict lappend children [$net getName] [[$output getNet] getName]
+                    lappend loads $pin
+                }
+            }
+        } elseif {[fc::is_flop [$load getMaster]] || [[$load getMaster] isBlock]} {
+            lappend pins $pin
+            lappend loads $pin
+        }
+    }
+    dict set own_pins [$net getName] $pins
+    dict set load_pins [$net getName] $loads
+}
+set sinks_below {}
+set height {}
+foreach net [lreverse $order] {
+    set name [$net getName]
+    set sinks [dict get $own_pins $name]
+    set level [expr {[llength $sinks] ? 1 : 0}]
+    if {[dict exists $children $name]} {
+        foreach child [dict get $children $name] {
+            if {[dict exists $sinks_below $child]} {
+                lappend sinks {*}[dict get $sinks_below $child]
+                set level [expr {max($level, [dict get $height $child] + 1)}]
+            }
+        }
+    }
+    dict set sinks_below $name $sinks
+    dict set height $name $level
+}
+set drivers_by_height {}
+foreach net $order {
+    set driver [$net getFirstOutput]
+    set name [$net getName]
+    if {$driver eq "NULL" || ![llength [dict get $sinks_below $name]]} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]] || [dict get $height $name] != 1} continue
+    dict set drivers_by_height [dict get $height $name] [$inst getName] \
+        [list $inst [dict get $sinks_below $name] [dict get $load_pins $name]]
+}
+set leaf_drivers [dict get $drivers_by_height 1]
+
+proc fc::leaf_mean {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [fc::arrival_ps $pin]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+proc fc::leaf_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [fc::slew_ps $pin])}]
+    }
+    return $worst
+}
+
+set means {}
+dict for {name entry} $leaf_drivers {
+    lassign $entry inst pins
+    set mean [fc::leaf_mean $pins]
+    if {$mean ne ""} {
+        lappend means $mean
+    }
+}
+set means [lsort -real $means]
+set target [lindex $means [expr {[llength $means] / 2}]]
+puts [format "clock_balance: %d leaf drivers, mean arrivals %.1f to %.1f ps, target %.1f ps" \
+    [dict size $leaf_drivers] [lindex $means 0] [lindex $means end] $target]
+
+proc fc::rung {inst} {
+    set rung [lsearch $::fc_balance_ladder [[$inst getMaster] getName]]
+    if {$rung < 0} {
+        set rung [lsearch $::fc_balance_ladder BUFx8_ASAP7_75t_L]
+    }
+    return $rung
+}
+
+# All drivers move at once in a pass, so the timing is updated once a pass. Stepping the level
+# above the leaves as well spread run 12's trial tree further (148 ps at SS against 103 with the
+# leaves alone), so only the leaves move. A driver that would step back the way it came stays where it is, since a rung there is
+# coarser than the tolerance.
+proc fc::balance_level {drivers target label} {
+    set direction {}
+    for {set pass 0} {$pass < $::fc_balance_passes} {incr pass} {
+        set moves 0
+        dict for {name entry} $drivers {
+            lassign $entry inst pins
+            set mean [fc::leaf_mean $pins]
+            if {$mean eq ""} continue
+            set rung [fc::rung $inst]
+            set step 0
+            if {$mean < $target - $::fc_balance_tolerance_ps && $rung < [llength $::fc_balance_ladder] - 1} {
+                set step 1
+            } elseif {$mean > $target + $::fc_balance_tolerance_ps && $rung > 0} {
+                set step -1
+            }
+            if {!$step || ([dict exists $direction $name] && [dict get $direction $name] != $step)} continue
+            dict set direction $name $step
+            incr rung $step
+            $inst swapMaster [[ord::get_db] findMaster [lindex $::fc_balance_ladder $rung]]
+            incr moves
+        }
+        set backs 0
+        dict for {name entry} $drivers {
+            lassign $entry inst pins loads
+            while {[fc::leaf_slew $loads] > $::fc_balance_slew_ps && [fc::rung $inst] > 0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $::fc_balance_ladder [expr {[fc::rung $inst] - 1}]]]
+                incr backs
+            }
+        }
+        puts "clock_balance: $label pass $pass, $moves drivers stepped, $backs stepped back for slew"
+        if {!$moves} break
+    }
+}
+
+set originals {}
+dict for {name entry} $leaf_drivers {
+    dict set originals $name [list [lindex $entry 0] [[[lindex $entry 0] getMaster] getName]]
+}
+fc::balance_level $leaf_drivers $target "leaves"
+
+set changed 0
+dict for {name entry} $originals {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+        incr changed
+    }
+}
+set means {}
+dict for {name entry} $leaf_drivers {
+    lassign $entry inst pins
+    set mean [fc::leaf_mean $pins]
+    if {$mean ne ""} {
+        lappend means $mean
+    }
+}
+set means [lsort -real $means]
+puts [format "clock_balance: %d drivers changed, leaf mean arrivals now %.1f to %.1f ps" \
+    $changed [lindex $means 0] [lindex $means end]]
