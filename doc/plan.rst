@@ -653,6 +653,14 @@ the trees to the median of its loads, leaves first, and remove the dummy
 loads. Leaf wires then stay within a cluster, and the distance moves to the
 upper nets, which route on M6 and M7.
 
+The builder balances each gated tree on its own and against the free tree
+only coarsely. Leaves are clustered at 16 sinks within 20 um, with level
+balancing across the gates. Once the SRAM twins are in place, every leaf
+driver steps along a ladder of buffers, from BUFx16f in SLVT down to BUFx4 in
+RVT, towards the median of the leaves' mean arrivals at SS, one rung a pass,
+as long as its clock pins' slew at SS stays within 65 ps. A driver that would
+step back the way it came keeps its rung.
+
 The global router keeps its clock layer range only for nets without a
 register clock pin, so a net into a clock gate routes on any layer, and the
 range is only a cost where it applies. After global routing we therefore

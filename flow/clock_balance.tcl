@@ -21,10 +21,10 @@ proc fc::slew_ps {pin} {
     return [get_property $pin slew_max_rise]
 }
 
-# Drivers of core_clk's tree with the register clock pins below them (sinks) and the pins their
-# own net loads (loads). Only height 1, which drives registers alone, is tuned.
+# Leaf drivers of core_clk: buffers whose net loads register clock pins, with those pins and
+# every pin their net loads. A net that drives registers and a buffer counts as a leaf here,
+# since its registers need the same balance (the record-queue trees have such nets).
 set order {}
-set children {}
 set own_pins {}
 set load_pins {}
 set pending [list [[$block findBTerm core_clk] getNet]]
@@ -45,7 +45,6 @@ while {[llength $pending]} {
             foreach output [$load getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
-                    dict lappend children [$net getName] [[$output getNet] getName]
                     lappend loads $pin
                 }
             }
@@ -57,34 +56,15 @@ while {[llength $pending]} {
     dict set own_pins [$net getName] $pins
     dict set load_pins [$net getName] $loads
 }
-set sinks_below {}
-set height {}
-foreach net [lreverse $order] {
-    set name [$net getName]
-    set sinks [dict get $own_pins $name]
-    set level [expr {[llength $sinks] ? 1 : 0}]
-    if {[dict exists $children $name]} {
-        foreach child [dict get $children $name] {
-            if {[dict exists $sinks_below $child]} {
-                lappend sinks {*}[dict get $sinks_below $child]
-                set level [expr {max($level, [dict get $height $child] + 1)}]
-            }
-        }
-    }
-    dict set sinks_below $name $sinks
-    dict set height $name $level
-}
-set drivers_by_height {}
+set leaf_drivers {}
 foreach net $order {
     set driver [$net getFirstOutput]
     set name [$net getName]
-    if {$driver eq "NULL" || ![llength [dict get $sinks_below $name]]} continue
+    if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {![regexp {^BUFx} [[$inst getMaster] getName]] || [dict get $height $name] != 1} continue
-    dict set drivers_by_height [dict get $height $name] [$inst getName] \
-        [list $inst [dict get $sinks_below $name] [dict get $load_pins $name]]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]] || ![llength [dict get $own_pins $name]]} continue
+    dict set leaf_drivers [$inst getName] [list $inst [dict get $own_pins $name] [dict get $load_pins $name]]
 }
-set leaf_drivers [dict get $drivers_by_height 1]
 
 proc fc::leaf_mean {pins} {
     set total 0.0
