@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and
-the plan. Each finding below gives the failing case, its severity (S serious,
+The plan has two sets of review findings, each made from the requirements
+and the plan alone. Each finding below gives the failing case, its severity (S serious,
 M minor), the fix, the test or run that covers it, and its result. The fixes
 are in the design plan and the interface document.
 
