@@ -92,7 +92,40 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
     # The incremental router counts the untouched wires as fixed and reports overflow that the
     # detailed router clears (run 9), so congestion is allowed here
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    # The router can stop with DRT-1231 on a pin of an untouched cell beside a new one (run 13:
+    # u_rxdma_pipe.out_data[194] SE, 13 minutes in). The nets of the pins it names lose their
+    # wires too, and the route is run again, three times at most.
+    set log_file $::env(LOG_DIR)/5_4_eco.log
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} break
+        if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file readable $log_file]} {
+            error $message
+        }
+        set handle [open $log_file]
+        set pins {}
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+            lappend pins $pin
+        }
+        close $handle
+        set cleared 0
+        foreach pin [lsort -unique $pins] {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: detailed route stopped ($message), $cleared nets of pins without access cleared, attempt [expr {$attempt + 1}]"
+        if {!$cleared} {
+            error $message
+        }
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
