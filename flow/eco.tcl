@@ -126,6 +126,15 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
             error $message
         }
     }
+
+    # Run 13's second attempt routed past DRT-1231 but ended with 308 violations (147 shorts),
+    # so a round that leaves any violation stops here instead of writing its database
+    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $handle]]
+    close $handle
+    if {$violations} {
+        error "eco: detailed route left $violations violations"
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
 }

@@ -114,6 +114,26 @@ plus macros over the core.
      - 0
      - 0 router
      - 
+   * - 12
+     - trial trees at the clock tree; global route and part of detailed
+       routing of one, stopped for run 13
+     - 
+     - +0.8 (global route, flow)
+     - 
+     - +10.0 (global route, flow)
+     - 0
+     - 18,095 after the first pass, stopped
+     - 
+   * - 13
+     - clean make signoff of ced1f76; ECO round stopped on DRT-1231 and
+       repeated with the fix of 024ff90
+     - @CELLS@
+     - @WNS@
+     - @TNS@
+     - @HOLD@
+     - 0
+     - 0 router
+     - @UTIL@
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -122,7 +142,8 @@ TNS 0, hold +12.0 ps at placement. It needed no record of its own.
 Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 (run 4), run_05_first_clock_tree.rst (run 5), run_06_clock_tree_hold.rst
 (run 6), run_08_restitch_and_trunk.rst (run 8) and run_09_first_route.rst
-(run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10) and run_11_trunk_guides.rst (run 11).
+(run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10), run_11_trunk_guides.rst (run 11),
+run_12_clock_balance.rst (run 12) and run_13_clean_run.rst (run 13).
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um
