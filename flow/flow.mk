@@ -67,13 +67,21 @@ flow-clean:
 # database then stands in for 5_route.odb, from which the flow fills and streams the GDS.
 .PHONY: eco final
 
+# A round that fails leaves the routed block as it is, with a marker, and the flow goes on
+# from it (run 13)
+ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
+
 eco: route
-	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ] \
-		|| [ flow/eco.tcl -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract && \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
-		cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-		cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	@if [ ! -f $(ECO_DONE) ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(ECO_DONE) ] \
+		|| [ flow/eco.tcl -nt $(ECO_DONE) ]; then \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract || exit 1; \
+		if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; then \
+			cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+			cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc && \
+			echo "eco: round applied" > $(ECO_DONE); \
+		else \
+			echo "eco: round failed, the routed block goes on without it" | tee $(ECO_DONE); \
+		fi; \
 	fi
 
 final: eco

@@ -17,6 +17,9 @@ pending_row() {
     grep -qE "^$1[[:space:]]" "$PENDING"
 }
 
+# ECO ROUND
+cat "$RESULTS/5_4_eco.done" 2>/dev/null || echo "eco: no record of the round"
+
 # HAND-OFF VIEWS
 # Built before the command, whose rebuilt check compares them with the committed ones
 if ! make --no-print-directory views VIEWS_THREADS="$THREADS" >"$LOGS/views.log" 2>&1; then
