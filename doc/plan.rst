@@ -619,13 +619,15 @@ straight through on M5 and M7.
 The 257 nets between the stages are about 160 um long. Each is driven by an
 INVx6 placed with stage 1 (regions.tcl sizes them at the floorplan), and no
 repeater stands between the stages. At SS a 160 um run on M4 and M5 is about
-3 kohm and 28 fF, and run 12's global route gave a worst slew of 244 ps at
-the stage 2 flops, against the 320 ps limit. Since the wire dominates, slew
-grows with the square of the length, so an INVx6 meets the limit up to about
-160 x sqrt(320 / 244) = 183 um. That is the repeater spacing for this bus,
-and it is longer than the band, so the bus needs no repeater. The stage-to-
-stage path is a flop, an inverter and the wire, well inside the 1.0 ns
-period at SS, and it is long enough to need no hold buffer at FF.
+3 kohm and 28 fF. Since the wire dominates, slew grows with the square of the
+length, so the length an INVx6 can drive within the 320 ps limit is
+L x sqrt(320 / slew) for a net of length L and slew slew. Run 12's global
+route gave a worst slew of 244 ps (183 um), but run 13's extracted wires gave
+376 ps on the worst net at SS, which puts that length at 148 um, and 5 of the 257 nets missed the
+limit. The bus therefore needs a stronger driver or one repeater in the band
+for nets longer than about 148 um, and this is not built yet. The
+stage-to-stage path is a flop, an inverter and the wire, well inside the
+1.0 ns period at SS, and it is long enough to need no hold buffer at FF.
 
 The data flow sets the rest. The round units run along the south edge beside
 their key RAMs, frame_builder and the payload intake sit in the north-west,
