@@ -350,7 +350,10 @@ Static IR drop inside the block must stay within 2% of the supply on each
 rail, taken from the M9 pins, with 3 mW for each 256x128 SRAM and 2 mW for
 each other SRAM.
 
-- Measured static IR drop: not measured yet
+- Measured static IR drop, run 13: 6.40% on VDD at the FIFO bank
+  u_tx_fifo.u_bank2 and 5.58% on VSS at u_tx_fifo.u_bank0, both on the east
+  edge. This misses the 2% limit and is open. The chip's own budget adds to
+  it.
 
 Clocks
 ------
@@ -380,7 +383,11 @@ every input, the clock pins included, so the chip should drive each clock pin
 at least as hard. In shift mode both clocks run at 10 ns from the same pins.
 
 Insertion delay is from the clock pin to the clock pins of the registers and
-SRAMs, from the final block with extracted wires.
+SRAMs, from run 13's final block with extracted wires. The core_clk figures
+are scripts/check_skew.tcl's (rising edge, flops and SRAM pins, clock gates
+left out). The hclk figures come from the timing-model session, with the
+functional constraints and their 5% OCV. The core_clk skew misses the
+block's 80 ps target and is open.
 
 .. list-table::
    :header-rows: 1
@@ -393,24 +400,24 @@ SRAMs, from the final block with extracted wires.
      - Skew (ps)
    * - core_clk
      - SS
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 289.5
+     - 423.3
+     - 133.8
    * - core_clk
      - FF
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 173.2
+     - 260.3
+     - 87.0
    * - hclk
      - SS
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 149.1
+     - 209.6
+     - 60.6
    * - hclk
      - FF
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 93.0
+     - 127.8
+     - 34.8
 
 Resets
 ------

@@ -10,54 +10,83 @@ states and exchange contexts. The chip's 256-bit receive DMA bus passes through
 two register stages. The block is one flat level on ASAP7 at 1.0 GHz, with 13
 SRAM macros and about 56,000 placed cells.
 
-![Routed block, run 9: M2 (grey) to M7 (violet) drawn from the bottom up; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
+![Routed block, run 13: M2 (grey) to M7 (violet) drawn from the bottom up; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
 
-The picture is the final GDS of run 9, drawn by scripts/gds_image.py. The
-placed block by unit is in runs/placed.png.
+The picture is the final GDS of run 13, the clean `make signoff` of
+ced1f76, drawn by scripts/gds_image.py (`make layout-picture`).
 
 ## Status
 
-The block has been taken to a routed GDS (run 9) and through a full
-sign-off run, and it is **not signed off**. That run ended SIGNOFF FAIL only
-because fourteen pending rows written before routing had become stale (their
-checks passed), and nine checks stay open with their figures in
-signoff/pending. The DRC deck ran on 92 of the die's 459 windows, as the
-command draws them. Run 9 was built stage by stage in one build folder, each
-stage with the scripts of its time (the tree and routing from 0e7c2cb, the
-ECO round from 399425c), and `make signoff` then ran on it; a run of `make
-signoff` from a clean checkout has not been made yet. Runs 10 and 11 routed
-the clock trunk again to meet the clock-layer rule and stopped before a new
-sign-off run (runs/run_10_out_of_memory.rst, runs/run_11_trunk_guides.rst). Figures that rest on the SRAM views are
-estimates, since those views are typical only.
+The block is **not signed off**. Run 13 is `make signoff` from a clean
+checkout of ced1f76 (synthesis to GDS, the ECO round, `signoff run` on every
+check and the own checks). Its ECO round stopped once on DRT-1231, a pin of
+an untouched flop without an access point. The round was made robust in
+024ff90 and run again in the same build folder, and `make signoff` then went
+on from there, so the run is not a single uninterrupted command. Every check
+that stays open is in signoff/pending with its figure, and
+runs/run_13_clean_run.rst gives the causes. Figures that rest on the SRAM
+views are estimates, since those views are typical only.
 
-RTL freeze: the RTL of commit 9cce983 is frozen. Synthesis gives 56,092
-cells (13 of them macros). The outline is a die of 265.248 x 166.320 um
-(44,116 um2) around a core of 263.088 x 164.160 um, typed into
-flow/config.mk. It holds the synthesized cells and macros at 45.7% (flops at
-the size of their scan twins), 1.6:1, long edges north and south. From here
-an RTL change needs a reason from a report, a review or a failing test.
+Run 13's sign-off verdict was SIGNOFF FAIL: 23 checks passed, slack,
+clocks, electrical and rebuilt stood open on their pending rows, and ir
+failed because its row had been taken out before the run. signoff/pending
+now lists ir with its figure. The own checks: utilization, rule 1, rule 3,
+SLVT share, four-state, scan shift and the integration check pass; rule 2 and
+core-clock skew fail and are listed. The views in views/ were written by this
+run after it (`make views-commit`), so rebuilt compares equal files from here
+on.
 
-| Target | Limit | Measured | Run, commit |
+RTL freeze came with run 9 at 9cce983. One change followed, with its reason
+from a report: the rtl check of run 9 found 35 registers without a partner,
+because synthesis ties reset-less flops that always load 1 to a constant, so
+ccfafcf stores no such bits. The outline is a die of 265.248 x 166.320 um
+(44,116 um2) around a core of 263.088 x 164.160 um, locked in
+signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
+
+| Target | Limit | Measured, run 13 | Source |
 |---|---|---|---|
-| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | full sign-off, run 9 (flow of 399425c) |
-| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | full sign-off, run 9 |
-| Setup slack, extracted, 5% OCV, func at SS | 0 ps | -5.3 ps (16 port endpoints from frm_ready) | full sign-off, run 9 |
-| Hold slack, func at FF | 0 ps | -11.9 ps (one scan input) | full sign-off, run 9 |
-| Hold slack, shift | 0 ps | -122 ps on the AHB command crossing, unconstrained in shift.sdc until after run 9 | full sign-off, run 9 |
-| Utilization, synthesized / final | 46% / at most 70% | 45.7% / 47.9% | scripts/check_utilization.tcl, run 9 |
-| SLVT share of standard cells | 25% | 0.35% | scripts/check_vt.tcl, run 9 |
-| Core-clock skew over flops and macro pins | 80 ps | 165.8 ps SS, 132.0 ps FF | scripts/check_skew.tcl, run 9 |
-| Clock-pin slew at TT (signoff) | 60 ps | 216.7 ps on the keystream-buffer gated trees | full sign-off, run 9 |
-| Static IR drop | 2% per rail | not measured (sign-off's power check could not read the parasitics) | run 9 |
-| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 9 |
-| Clock non-leaf nets on M6 and M7 | 0 violations | 520 of 572 nets (515 in run 11, routed only) | scripts/check_rules.tcl, run 9 |
-| One site of padding beside cells of five or more signal pins | 0 violations | 0 (12,829 cells) | scripts/check_rules.tcl, run 9 |
-| Routing, DRC, LVS (metal traced to pins), equivalence, gate-level bench | clean | pass | full sign-off, run 9 |
-| Mutants | 26 of 30, 14 of 20 | pass | full sign-off, run 9 |
-| Coverage | 90% lines and branches | pass | full sign-off, run 9 |
+| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 13 |
+| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 13 |
+| Setup slack, extracted, 5% OCV, func at SS | 0 ps | -21.3 ps (2 clock-gate enables in GHASH) | slack, run 13 |
+| Hold slack, func at FF | 0 ps | -2.5 ps (1 endpoint) | slack, run 13 |
+| Hold slack, shift | 0 ps | -68.1 ps (core_rst_n into its synchronizer) | slack, run 13 |
+| Port-register skew (sign-off) | 50 ps | 83.2 ps SS, 61.3 ps TT | clocks, run 13 |
+| Clock-pin slew at TT (sign-off) | 60 ps | 130.4 ps on 13 of 8,013 pins | clocks, run 13 |
+| Slew at SS (sign-off) | 320 ps | 412 ps, 128 pins (5 on the rxdma bus) | electrical, run 13 |
+| Core-clock skew over flops and macro pins | 80 ps | 133.8 ps SS, 87.0 ps FF | scripts/check_skew.tcl, run 13 |
+| Static IR drop | 2% per rail | 6.40% VDD, 5.58% VSS at the FIFO banks | ir, run 13 |
+| Power, sustained workload at TT | none | 114 mW | power, run 13 |
+| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 13 |
+| Clock non-leaf nets on M6 and M7 | 0 violations | 48 of 175 nets, 133 um | scripts/check_rules.tcl, run 13 |
+| One site of padding beside cells of five or more signal pins | 0 violations | 0 (12,855 cells) | scripts/check_rules.tcl, run 13 |
+| Utilization at synthesis / final | 46% / *own* at most 70% | 45.7% / 47.2% | scripts/check_utilization.tcl, run 13 |
+| SLVT share of standard cells | 25% | 0.07% | scripts/check_vt.tcl, run 13 |
+| Die area | 44,110 to 44,122 um2 | 44,116 um2 | goals, run 13 |
+| Routing, DRC, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics | clean | pass | run 13 |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | pass (93.3%; 99.4% lines, 98.3% branches) | run 13 |
 
-What fails today is listed in signoff/pending with its figure, and the
-records in runs/ give the causes found so far.
+Limits marked *own* are the project's and not the specification's.
+
+## Closed and open
+
+Closed since run 9: the rtl check (constant flops, ccfafcf), parasitics and
+power (port buffers named without brackets), the rxdma bus slew from 0.79 ns
+to 0.376 ns, the clock-pin slew from 216.7 ps on 198 pins to 130.4 ps on 13,
+core-clock skew from 165.8 ps to 133.8 ps at SS, and rule 2 from 520 of 572
+nets to 48 of 175 (runs/run_12_clock_balance.rst, runs/run_13_clean_run.rst).
+
+Open, each with its cause in runs/run_13_clean_run.rst and its row in
+signoff/pending:
+
+- Setup and hold. The ECO round repaired both before its detailed route
+  failed (DRT-1231, then 308 violations on a retry), so the final block is
+  the routed block without it.
+- Clock skew and port-register skew. The spread left is in the upper levels
+  of the tree and at a few flops of AES round unit 0.
+- IR drop at the FIFO banks on the east edge, which the grid reaches only
+  through the M5 straps over them.
+- Slew at 128 pins, 5 of them on the longest rxdma nets.
+- Rule 2 on 48 trunk nets, mostly jogs just past pin access.
 
 ## Using it
 
@@ -73,7 +102,8 @@ The test command is
 It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
 on the RTL, the flow through placement followed by `signoff run --early` on
 the placed database and the project's floorplan and placed-design checks, and
-the reference model's tests. `.ci/run` installs what is missing and calls it.
+the reference model's tests with the four-state and integration checks.
+`.ci/run` installs what is missing and calls it.
 
 Other targets:
 
@@ -90,6 +120,9 @@ Other targets:
 | `make four-state`, `make scan-shift` | Four-state reset check (Icarus) on the RTL, shift through all 16 chains of the placed netlist |
 | `make check-rules`, `make check-skew`, `make check-vt`, `make check-utilization` | The three manufacturability rules, core-clock skew at SS and FF over flops and macro clock pins, SLVT share, and utilization at synthesis and on the final layout |
 | `make check-own-tests`, `*-bad` targets | Each own check on its bad input, where it must fail |
+| `make views` | Hand-off views from the final database under build/views: netlists with and without supplies, abstract LEF, SS and FF timing models, SPEF, SDC by mode |
+| `make views-commit`, `make pin-table` | Copy the LEF and the two timing models into views/, and write the pin tables of doc/integration.rst from the LEF |
+| `make check-integration` | The committed LEF and timing models against doc/integration.rst, the RTL ports and the outline |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
@@ -106,7 +139,8 @@ committed files.
 | flow/ | ORFS configuration and the project's hooks |
 | scripts/ | CI driver, placed-design and floorplan checks, layout picture |
 | signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification (plan.rst), interface, design review |
+| doc/ | Specification (plan.rst), interface, design review, integration notes |
+| views/ | Abstract LEF and timing models handed to chip integration, written by `make views` |
 | runs/ | Run table and records |
 | tests/ | Unit benches of the RTL blocks and the bad-input cases of the own checks |
 
