@@ -125,15 +125,16 @@ plus macros over the core.
      - 18,095 after the first pass, stopped
      - 
    * - 13
-     - clean make signoff of ced1f76; ECO round stopped on DRT-1231 and
-       repeated with the fix of 024ff90
-     - @CELLS@
-     - @WNS@
-     - @TNS@
-     - @HOLD@
+     - clean make signoff of ced1f76 (SIGNOFF FAIL, ir not listed); ECO round
+       stopped on DRT-1231, and its retry of 024ff90 left 308 violations, so
+       the final block is the routed block without it
+     - 64,897 placed
+     - -21.3
+     - -34.4
+     - -2.5 func FF, -68.1 shift SS
      - 0
      - 0 router
-     - @UTIL@
+     - 47.2%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
