@@ -5,15 +5,33 @@ set design [expr {[info exists ::env(FC_DESIGN)] ? $::env(FC_DESIGN) :
 set failures 0
 
 # REPORTING
+set report_lines {}
 proc item {name ok detail} {
-    global failures
-    puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    global failures report_lines
+    set line [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    puts $line
+    lappend report_lines $line
     if {!$ok} { incr failures }
 }
 
+# RULE REPORT
+# With FC_REPORT set, the items also go to that file under a header naming the database, as the
+# hand-off's rule report
 proc finish {} {
-    global failures
-    puts [expr {$failures ? "check_rules: $failures items failed" : "check_rules: all items passed"}]
+    global failures report_lines design
+    set verdict [expr {$failures ? "check_rules: $failures items failed" : "check_rules: all items passed"}]
+    puts $verdict
+    if {[info exists ::env(FC_REPORT)] && $::env(FC_REPORT) ne ""} {
+        set handle [open $::env(FC_REPORT) w]
+        puts $handle "Manufacturability rules, measured by scripts/check_rules.tcl on [file tail $design]"
+        puts $handle "rule_m7_tracks: no shape of any net on the one-wire strip of every fifth M7 track"
+        puts $handle "rule_clock_layers: non-leaf core_clk nets on M6 and M7, apart from 2.0 um of pin access along the wire"
+        puts $handle "rule_padding: one free site beside every cell of five or more signal pins"
+        puts $handle ""
+        puts $handle [join $report_lines \n]
+        puts $handle $verdict
+        close $handle
+    }
     exit [expr {$failures ? 1 : 0}]
 }
 
