@@ -63,6 +63,84 @@ leaves the routed block to go on (a29e830). ``make signoff`` was started
 again in the same build folder and went on from fill and the final report,
 on the routed block without the ECO round.
 
+Sign-off
+--------
+
+``signoff run`` on the final block::
+
+    SIGNOFF FAIL fc_tx_crypt (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical, rebuilt
+
+ir failed because its pending row had been taken out before the run, in the
+expectation that the parasitics fix would let it pass. The other open checks
+stood on their rows. rtl, parasitics and power pass now, with the causes of
+run 9 fixed (ccfafcf, and the port buffers named without brackets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 9
+     - Run 13
+   * - setup func SS
+     - -5.3 ps, 16 endpoints from frm_ready
+     - -21.3 ps, 2 clock-gate enables in GHASH (no ECO round)
+   * - hold func FF
+     - -11.9 ps
+     - -2.5 ps, 1 endpoint into key RAM 2
+   * - hold shift SS
+     - -122 ps
+     - -68.1 ps, core_rst_n into its synchronizer
+   * - port-register skew SS
+     - 90.7 ps
+     - 83.2 ps (48 of 756)
+   * - clock-pin slew TT
+     - 216.7 ps, 198 pins
+     - 130.4 ps, 13 pins
+   * - slew SS
+     - 0.79 ns, 600 pins
+     - 0.41 ns, 128 pins (rxdma bus 0.376 ns, 5 nets)
+   * - parasitics
+     - 64 nets partial
+     - pass
+   * - power
+     - could not run
+     - 114 mW at TT, sustained workload
+   * - IR drop
+     - could not run
+     - 6.40% VDD, 5.58% VSS
+   * - rtl
+     - 35 registers differ
+     - pass
+   * - own skew SS / FF
+     - 165.8 / 132.0 ps
+     - 133.8 / 87.0 ps
+   * - rule 2
+     - 520 of 572 nets
+     - 48 of 175 nets
+
+The worst setup path at SS runs from u_ghash.tag_valid through six gates
+into the enable of the operand clock gate, whose clock arrives 210 ps before
+the register's (the gate hangs on an early leaf of the free tree)::
+
+    0.4245 ^ u_ghash.tag_valid$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+    1.1402 ^ u_ghash.u_gate_operand.u_icg/ENA (ICGx1_ASAP7_75t_L)
+    1.2127 ^ u_ghash.u_gate_operand.u_icg/CLK (ICGx1_ASAP7_75t_L)
+    -0.0213   slack (VIOLATED)
+
+The worst hold path at FF ends at an SRAM address pin, 2.5 ps short, and
+rests on the typical-only SRAM view. The shift-mode hold miss is core_rst_n
+into the first stage of its synchronizer, an asynchronous path that the
+functional constraints already exempt. daaaa45 gives the shift constraints
+the same bound and exemption; no sign-off run has read them yet.
+
+The static drop is worst at the FIFO banks on the east edge. The banks are
+8.4 um wide, so at the 5.4 um pitch only one M5 strap of each net lands on a
+bank's M4 supply bars (counted on the final block: over u_bank2, one M5, six
+M6, two M7 and one M8 shape of each net, and no M9). The east column of
+banks also lies beyond the last M9 straps (x = 244 and 247 um). The next
+change is a macro grid with M5 straps at a closer pitch over the banks, and
+an M9 pair near the east edge.
+
 Not run or not checked
 ----------------------
 

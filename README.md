@@ -83,8 +83,8 @@ signoff/pending:
   the routed block without it.
 - Clock skew and port-register skew. The spread left is in the upper levels
   of the tree and at a few flops of AES round unit 0.
-- IR drop at the FIFO banks on the east edge, which the grid reaches only
-  through the M5 straps over them.
+- IR drop at the FIFO banks on the east edge, which the grid reaches through
+  one M5 strap of each net per bank, beyond the last M9 straps.
 - Slew at 128 pins, 5 of them on the longest rxdma nets.
 - Rule 2 on 48 trunk nets, mostly jogs just past pin access.
 
