@@ -47,11 +47,10 @@ set_output_delay {*}$hclk_ref -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_ref -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# As in the functional constraints: core_rst_n and hresetn are asynchronous and reach only the
-# first stage of their own synchronizer, so the wire is bounded to a core period and hold does
-# not apply to an asynchronous edge (run 13 read 68 ps of hold on core_rst_n without this).
+# core_rst_n and hresetn are asynchronous and reach only the first stage of their own
+# synchronizer, so hold does not apply to their edge there (run 13 read 68 ps of hold on
+# core_rst_n without this). Their setup keeps the input budget below.
 set reset_sync_first [get_pins {u_core_reset.u_sync.meta*/D u_ahb_reset.u_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to $reset_sync_first
 set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $reset_sync_first
 
 # OTHER PORTS
