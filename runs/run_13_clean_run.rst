@@ -130,8 +130,16 @@ the register's (the gate hangs on an early leaf of the free tree)::
 The worst hold path at FF ends at an SRAM address pin, 2.5 ps short, and
 rests on the typical-only SRAM view. The shift-mode hold miss is core_rst_n
 into the first stage of its synchronizer, an asynchronous path that the
-functional constraints already exempt. daaaa45 gives the shift constraints
-the same bound and exemption; no sign-off run has read them yet.
+functional constraints already exempt. daaaa45 gave the shift constraints
+the functional bound and exemption, but the 1 ns bound failed against the
+shift mode's 4 ns input budget (-3.44 ns on a recheck), so c8efdeb keeps only
+the hold exemption. ``signoff run --only slack`` on run 13's block with
+c8efdeb's constraints::
+
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.021334 ns ... u_ghash.tag_valid$_SDFFE_PP0P_/QN to u_ghash.u_gate_operand.u_icg/ENA
+        fail hold/func/FF: -0.002497 ns ... to u_aes_chain.u_key2.u_macro/addr_in[4]
+        fail hold/shift/FF: -0.002497 ns ... to u_aes_chain.u_key2.u_macro/addr_in[4]
 
 The static drop is worst at the FIFO banks on the east edge. The banks are
 8.4 um wide, so at the 5.4 um pitch only one M5 strap of each net lands on a

@@ -49,7 +49,7 @@ signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 | Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 13 |
 | Setup slack, extracted, 5% OCV, func at SS | 0 ps | -21.3 ps (2 clock-gate enables in GHASH) | slack, run 13 |
 | Hold slack, func at FF | 0 ps | -2.5 ps (1 endpoint) | slack, run 13 |
-| Hold slack, shift | 0 ps | -68.1 ps (core_rst_n into its synchronizer) | slack, run 13 |
+| Hold slack, shift | 0 ps | -2.5 ps at an SRAM address pin (-68.1 ps on core_rst_n into its synchronizer before c8efdeb) | slack, run 13 and `--only slack` on it at c8efdeb |
 | Port-register skew (sign-off) | 50 ps | 83.2 ps SS, 61.3 ps TT | clocks, run 13 |
 | Clock-pin slew at TT (sign-off) | 60 ps | 130.4 ps on 13 of 8,013 pins | clocks, run 13 |
 | Slew at SS (sign-off) | 320 ps | 412 ps, 128 pins (5 on the rxdma bus) | electrical, run 13 |
