@@ -67,6 +67,24 @@ signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 
 Limits marked *own* are the project's and not the specification's.
 
+## Release 1.0
+
+Release 1.0 is the block of run 13, handed off **not signed off**. Its views
+are the committed abstract and timing models in views/ (rebuilt passes on
+them) and the netlists, SPEF and mode constraints that `make views` writes
+from the final database. `signoff run --release` on run 13's block gave:
+
+    SIGNOFF FAIL fc_tx_crypt (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record
+
+A release allows nothing open, so the pending rows count as failures. The
+record check differs from runs/signoff.csv only because the release read
+c8efdeb's shift constraints (24 exceptions against 22, hold -2.5 ps against
+-68.1 ps); run 13 recorded the file with the constraints of ced1f76.
+
+Every open item is listed below and in signoff/pending with its best figure
+and cause. The integration notes (doc/integration.rst) give the pin table,
+the supplies, the clocks and the figures that the top level must allow for.
+
 ## Closed and open
 
 Closed since run 9: the rtl check (constant flops, ccfafcf), parasitics and
