@@ -624,8 +624,15 @@ length, so the length an INVx6 can drive within the 320 ps limit is
 L x sqrt(320 / slew) for a net of length L and slew slew. Run 12's global
 route gave a worst slew of 244 ps (183 um), but run 13's extracted wires gave
 376 ps on the worst net at SS, which puts that length at 148 um, and 5 of the 257 nets missed the
-limit. The bus therefore needs a stronger driver or one repeater in the band
-for nets longer than about 148 um, and this is not built yet. The
+limit. Those nets were routed mostly on M3: the worst ran 149 um on M3 and
+its INVx6's own output slew was 69 ps, so the wire, not the driver, made
+the slew. M3 is 0.654 ohm/sq at 18 nm (36 ohm/um), M5 0.463 ohm/sq at 24 nm
+(19 ohm/um); run 13's nets of the same length on M5 stayed within the limit.
+The vertical runs of the bus therefore move from M3 to M5 in the global
+route's guides (flow/post_global_route.tcl, which stops if any run longer
+than one routing cell stays on M3). Halving the resistance puts the 148 um
+reach of an INVx6 at about 148 x sqrt(2) = 209 um, beyond the longest net
+(about 165 um). A repeater in the band is not built. The
 stage-to-stage path is a flop, an inverter and the wire, well inside the
 1.0 ns period at SS, and it is long enough to need no hold buffer at FF.
 
@@ -643,6 +650,46 @@ between the reserved tracks, M8 horizontal and M9 vertical straps. The M9
 straps are the block's power pins, and M8 and M9 carry nothing else. Static
 IR drop must be at most 2% per rail, with 3 mW per 256x128 macro and 2 mW per
 other macro.
+
+Run 13's grid (M8 and M9 pairs every 21.6 um, an M7 pair every 5.12 um, the
+core's M5 straps alone over the macros) dropped 6.40% on VDD and 5.58% on
+VSS, all of it at the FIFO banks on the east edge: the standard cells stayed
+under 9 mV, the west bank column reached 30 mV and the east one 45 mV, beyond
+the last M9 strap (x = 248 um) and with one M5 strap per net over each 8.4 um
+bank. The grid was chosen by re-running sign-off's drop analysis on run 13's
+final block with only the supply wiring redrawn (same instance powers, layer
+resistances and M9 sources), one change at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - Run 13 (as built)
+     - 6.40%
+     - 5.58%
+   * - M8 and M9 pairs every 10.8 um
+     - 2.55%
+     -
+   * - and M5 pairs every 1.08 um over the macros
+     - 1.46%
+     - 2.71%
+   * - and an M7 pair every 2.56 um
+     - 1.06%
+     - 1.80%
+   * - and an M7 pair every 1.28 um (built)
+     - 0.80%
+     - 1.10%
+
+M8 and M9 carry no signals, so denser pairs cost nothing; over the east
+column they put an M9 pair above the banks. The thin M7 straps (32 nm,
+12.5 ohm/um) were the narrowest part of the path to M6: one pair in every
+fourth group of five tracks leaves 14 of each 20 M7 tracks to signals, and
+run 13's global route used 4.3% of M7. Each macro gets M5 pairs every
+1.08 um over its M4 supply bars in a macro grid. The figures are estimates
+on run 13's placement and power; the run that builds this grid gives the
+signed-off ones.
 
 Clock tree
 ~~~~~~~~~~
@@ -665,6 +712,16 @@ flops it drives. After the tree is built we move every buffer and inverter of
 the trees to the median of its loads, leaves first, and remove the dummy
 loads. Leaf wires then stay within a cluster, and the distance moves to the
 upper nets, which route on M6 and M7.
+
+A sink that placement left far from the rest of its leaf (run 13: a load
+flop of AES round unit 0 97 um from its leaf buffer, entry-queue and GHASH
+flops about 50 um away) had 61 to 130 ps of clock slew at TT against the
+60 ps limit, and came late. Sinks more than 30 um from their leaf driver are
+therefore grouped (within 20 um of each other), and each group gets a BUFx4
+of its own at its median, fed from the leaf net; the balance step below then
+tunes it like any leaf driver. Leaf buffers whose sinks all lie in an rxdma
+stage region join that region's group, so that legalization keeps them
+beside their sinks instead of pushing them out of the region.
 
 The builder balances each gated tree on its own and against the free tree
 only coarsely. Leaves are clustered at 16 sinks within 20 um, with level

@@ -77,9 +77,15 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -balance
 # Port budgets follow the built tree, so the SDC is read again after it and timing repaired there
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FC_FLOW)/post_cts.tcl
-# Shift hops get hold buffers after the chains are ordered by clock arrival (scan_restitch.tcl);
-# 10 ps covers the gap between placement estimates and extracted wires
-export HOLD_SLACK_MARGIN   = 10
+# Shift hops get hold buffers after the chains are ordered by clock arrival (scan_restitch.tcl).
+# Margins over the estimates of placement and global routing, from run 13's gap to its
+# extracted wires: global routing's repair left setup at +2.6 and hold at +10.0 ps, extraction
+# read -21.3 ps of setup at SS and -2.5 ps of hold at FF. Slew came out up to 20% over the
+# estimates (129 pins over 0.32 ns at SS, most within 0.34), so repair aims 20% under the limit.
+export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 25
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER   = M2

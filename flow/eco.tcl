@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(FC_FLOW)/plan.tcl
 source $::env(FC_FLOW)/padding.tcl
+source $::env(FC_FLOW)/eco_route.tcl
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED WIRES
@@ -65,6 +66,21 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # New and resized cells keep one site from their neighbours. The rxdma stage registers go
+    # unpadded (padding.tcl), and run 13's round put a cell against one of them, whose SE pin
+    # then had no access point in the detailed route (DRT-1231). Group members stay unpadded,
+    # since the detailed placer crashes on padded members.
+    set fresh {}
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
+            lappend fresh $cell
+        }
+    }
+    if {[llength $fresh]} {
+        set_placement_padding -instances $fresh -left 1 -right 1
+    }
+    puts "eco: [llength $fresh] new or resized cells padded by one site"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -92,67 +108,8 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
     # The incremental router counts the untouched wires as fixed and reports overflow that the
     # detailed router clears (run 9), so congestion is allowed here
     global_route -end_incremental -allow_congestion
-    # The router can stop with DRT-1231 on a pin of an untouched cell beside a new one (run 13:
-    # u_rxdma_pipe.out_data[194] SE, 13 minutes in). The nets of the pins it names lose their
-    # wires too, and the route is run again, three times at most.
-    set log_file $::env(LOG_DIR)/5_4_eco.log
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} break
-        if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file readable $log_file]} {
-            error $message
-        }
-        set handle [open $log_file]
-        set pins {}
-        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-            lappend pins $pin
-        }
-        close $handle
-        set cleared 0
-        foreach pin [lsort -unique $pins] {
-            regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "eco: detailed route stopped ($message), $cleared nets of pins without access cleared, attempt [expr {$attempt + 1}]"
-        if {!$cleared} {
-            error $message
-        }
-    }
-
-    # Run 13's second attempt routed past DRT-1231 but ended with 308 violations (147 shorts),
-    # so a round that leaves any violation stops here instead of writing its database
-    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-    set violations [regexp -all {violation type:} [read $handle]]
-    close $handle
-    if {$violations} {
-        error "eco: detailed route left $violations violations"
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+    fc::eco_route
 }
 
-# PLAIN NAMES
-# Port buffers and nets named with bare brackets, as scan_stitch.tcl once named them, do not
-# survive the trip through SPEF into sign-off's netlist (run 9: scan_out_buffer\[15\]:A not
-# found), so they are renamed with an underscore before anything is written
-foreach inst [$block getInsts] {
-    if {[regexp {^(scan_(in|out)_buffer)\[(\d+)\]$} [$inst getName] -> stem - index]} {
-        $inst rename "${stem}_$index"
-    }
-}
-foreach net [$block getNets] {
-    if {[regexp {^(scan_(head|tail))\[(\d+)\]$} [$net getName] -> stem - index]} {
-        $net rename "${stem}_$index"
-    }
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+fc::eco_write

@@ -5,6 +5,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(abspath $(BUILD))/flow
 FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fc_tx_crypt/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/fc_tx_crypt/base
 FLOW_THREADS ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and
@@ -73,9 +74,16 @@ ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
 
 eco: route
 	@if [ ! -f $(ECO_DONE) ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(ECO_DONE) ] \
-		|| [ flow/eco.tcl -nt $(ECO_DONE) ]; then \
+		|| [ flow/eco.tcl -nt $(ECO_DONE) ] || [ flow/eco_route.tcl -nt $(ECO_DONE) ]; then \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract || exit 1; \
-		if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; then \
+		rm -f $(FLOW_RESULTS)/5_4_eco_clear.txt $(FLOW_RESULTS)/5_4_eco.odb; \
+		FC_ECO_LOG=$(FLOW_LOGS)/5_4_eco.log $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+			|| for attempt in 2 3; do \
+				[ -f $(FLOW_RESULTS)/5_4_eco_clear.txt ] || break; \
+				FC_ECO_LOG=$(FLOW_LOGS)/5_4_eco_retry$$attempt.log $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_retry.tcl) \
+					RUN_LOG_NAME_STEM=5_4_eco_retry$$attempt && break; \
+			done; \
+		if [ -f $(FLOW_RESULTS)/5_4_eco.odb ] && [ $(FLOW_RESULTS)/5_4_eco.odb -nt $(FLOW_RESULTS)/5_4_eco_input.spef ]; then \
 			cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 			cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc && \
 			echo "eco: round applied" > $(ECO_DONE); \

@@ -114,6 +114,102 @@ foreach entry [dict values $depth_of] {
     incr moved
 }
 puts "post_cts: $moved leaf buffers moved to the median of their sinks, [llength $dummies] dummy loads removed"
+
+
+# FAR SINKS ON A BUFFER OF THEIR OWN
+# A sink that placement left far from the rest of its leaf (run 13: a load flop of AES round
+# unit 0 97 um from its leaf buffer, entry-queue and GHASH flops 50 um away) came with 61 to
+# 130 ps of clock slew at TT against 60 ps, and late. Sinks more than fc_far_sink um from
+# their leaf driver are grouped (fc_far_group um), and each group gets a buffer at its median,
+# fed from the leaf net. clock_balance.tcl then tunes that buffer like every leaf driver.
+set ::fc_far_sink 30.0
+set ::fc_far_group 20.0
+set far_index 0
+set far_sinks 0
+foreach entry [dict values $depth_of] {
+    lassign $entry inst depth output
+    set loads {}
+    set only_sinks 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        set name [[$iterm getMTerm] getName]
+        if {[dict exists $depth_of [$load getName]] || $name ne "CLK"} {
+            set only_sinks 0
+            break
+        }
+        lappend loads $iterm
+    }
+    if {!$only_sinks || [llength $loads] < 2} continue
+    lassign [$inst getLocation] dx dy
+    set far {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[fc::um [expr {abs($x - $dx) + abs($y - $dy)}]] > $::fc_far_sink} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far] || [llength $far] == [llength $loads]} continue
+    while {[llength $far]} {
+        lassign [lindex $far 0] - x0 y0
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink iterm x y
+            if {[fc::um [expr {abs($x - $x0) + abs($y - $y0)}]] <= $::fc_far_group} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set xs [lsort -integer [lmap sink $group {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $group {lindex $sink 2}]]
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master "clkbuf_far_$far_index"]
+        set net [odb::dbNet_create $block "clknet_far_$far_index"]
+        $net setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getIoType] eq "INPUT"} {
+                $iterm connect $output
+            } else {
+                $iterm connect $net
+            }
+        }
+        foreach sink $group {
+            [lindex $sink 0] connect $net
+        }
+        set x [lindex $xs [expr {[llength $xs] / 2}]]
+        set y [lindex $ys [expr {[llength $ys] / 2}]]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr far_index
+        incr far_sinks [llength $group]
+    }
+}
+puts "post_cts: $far_sinks far sinks on $far_index buffers of their own"
+
+# Leaf buffers of the rxdma stage regions join the region's group, so that legalization keeps
+# them beside their sinks inside it (a cell outside the group is pushed out of the region)
+set joined 0
+foreach entry [dict values $depth_of] {
+    lassign $entry inst depth output
+    set groups {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set group [[$iterm getInst] getGroup]
+        dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+    }
+    if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "" && [$inst getGroup] eq "NULL"} {
+        [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+        incr joined
+    }
+}
+puts "post_cts: $joined leaf buffers joined their sinks' region"
+global_connect
 detailed_placement
 
 # SRAM CLOCK PINS ON THE REGISTER TREE

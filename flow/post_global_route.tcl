@@ -66,8 +66,31 @@ set stack {M1 M2 M3 M4 M5 M6 M7}
 set lift {M2 M6 M3 M7 M4 M6 M5 M7}
 
 set trunk [fc::trunk_nets core_clk]
-set lifted 0
+
+# RXDMA BUS GUIDES OFF M3
+# The rxdma nets between the two stages run the height of the die with no repeater (regions.tcl).
+# Run 13 routed 147 of them mostly on M3 (36 ohm/um), and the worst reached 0.376 ns of slew at
+# SS behind its INVx6, against 0.32 ns; the driver's own output was 69 ps, so the wire was the
+# cause. Their vertical runs move from M3 to M5 (19 ohm/um), where run 13's M5 nets of the same
+# length stayed within the limit; M5 carried 15% of its capacity at global routing.
+set bus {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match u_rxdma_pipe.stage1_* [$net getName]]} {
+        lappend bus $net
+    }
+}
+set jobs {}
 foreach net $trunk {
+    lappend jobs [list $net $lift]
+}
+foreach net $bus {
+    lappend jobs [list $net {M3 M5}]
+}
+
+set lifted 0
+set bus_lifted 0
+foreach job $jobs {
+    lassign $job net lift
     # Routing cells that hold a pin of the net
     set pin_cells {}
     foreach iterm [$net getITerms] {
@@ -107,7 +130,11 @@ foreach net $trunk {
         set run [expr {[[$guide getViaLayer] getName] eq $layer}]
         if {[dict exists $lift $layer] && ![dict exists $pin_cells $rect]} {
             set layer [dict get $lift $layer]
-            incr lifted
+            if {$lift eq {M3 M5}} {
+                incr bus_lifted
+            } else {
+                incr lifted
+            }
         }
         dict set guides [list $layer {*}$rect] [list [$guide isCongested] $run]
     }
@@ -148,4 +175,17 @@ foreach net $trunk {
 puts "post_global_route: $lifted guides of [llength $trunk] trunk nets moved to M6 and M7, $lower trunk guides left below M6 beyond one routing cell"
 if {$lower} {
     utl::error FLW 912 "post_global_route: trunk guides below M6 remain"
+}
+set bus_m3 0
+foreach net $bus {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] eq "M3" && [$box dy] > $cell_y} {
+            incr bus_m3
+        }
+    }
+}
+puts "post_global_route: $bus_lifted guides of [llength $bus] rxdma bus nets moved from M3 to M5, $bus_m3 bus guides left on M3 beyond one routing cell"
+if {[llength $bus] < 256 || $bus_m3} {
+    utl::error FLW 914 "post_global_route: rxdma bus nets missing or left on M3"
 }
