@@ -718,10 +718,31 @@ flop of AES round unit 0 97 um from its leaf buffer, entry-queue and GHASH
 flops about 50 um away) had 61 to 130 ps of clock slew at TT against the
 60 ps limit, and came late. Sinks more than 30 um from their leaf driver are
 therefore grouped (within 20 um of each other), and each group gets a BUFx4
-of its own at its median, fed from the leaf net; the balance step below then
-tunes it like any leaf driver. Leaf buffers whose sinks all lie in an rxdma
+of its own at its median, a twin of its buffer driver fed from that
+driver's input (fed from the driver's output, as first built, the groups
+came a buffer and a long wire late: leaf means up to 499 ps at SS before
+balancing, against 442 ps); the balance step below then tunes it like any
+leaf driver. Leaf buffers whose sinks all lie in an rxdma
 stage region join that region's group, so that legalization keeps them
 beside their sinks instead of pushing them out of the region.
+
+The ladder's slowest rung (BUFx4 RVT) still left leaves about 90 ps before
+the latest (run 13: leaf means 291 to 392 ps at SS after balancing). A leaf
+driver that stays more than 12 ps early on the slowest rung therefore gets a
+BUFx4 in front of it, beside it, and the ladder runs again, up to three
+rounds. On run 13's placement this added 261 stages in the first round and
+took the estimated skew over all sinks from 134.9 to 93.7 ps at SS and from
+89.1 to 76.7 ps at FF (the group table of scripts/check_skew.tcl on the tree
+database); moving the upper buffers that lie far from their loads as well
+raised it to 169.9 ps, and that was dropped.
+
+Clock leaf nets route on M4 and M5. Run 13 routed them on M2 (4.4 mm) and M3
+(4.2 mm), at 46 and 36 ohm/um, while the tree was balanced with M5's
+19 ohm/um, and the rxdma stage-1 flops, port registers, came up to 65 ps
+after the registers' mean at SS once extracted. flow/post_global_route.tcl
+moves every leaf run from M2 to M4 and from M3 to M5 in the global route's
+guides, pins keeping their via stacks, and stops if any run longer than one
+routing cell stays on M2 or M3.
 
 The builder balances each gated tree on its own and against the free tree
 only coarsely. Leaves are clustered at 16 sinks within 20 um, with level

@@ -152,6 +152,55 @@ dict for {name entry} $leaf_drivers {
 }
 fc::balance_level $leaf_drivers $target "leaves"
 
+# DELAY STAGES FOR EARLY LEAVES
+# The slowest rung still left leaves 90 ps before the latest in run 13 (leaf means 291 to 392 ps
+# at SS after the ladder), so a leaf driver that stays more than two tolerances early on the
+# slowest rung gets a BUFx4 in front of it, beside it, and the ladder runs again, up to
+# fc_balance_stages times.
+set ::fc_balance_stages 3
+set staged 0
+for {set round 0} {$round < $::fc_balance_stages} {incr round} {
+    set added 0
+    dict for {name entry} $leaf_drivers {
+        lassign $entry inst pins
+        set mean [fc::leaf_mean $pins]
+        if {$mean eq "" || $mean >= $target - 2 * $::fc_balance_tolerance_ps} continue
+        if {[fc::rung $inst] < [llength $::fc_balance_ladder] - 1} continue
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+                set input $iterm
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} continue
+        set feed [$input getNet]
+        set index [incr ::fc_stage_index]
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "clkbuf_stage_$index"]
+        set net [odb::dbNet_create $block "clknet_stage_$index"]
+        $net setSigType CLOCK
+        $input disconnect
+        foreach iterm [$stage getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getIoType] eq "INPUT"} {
+                $iterm connect $feed
+            } else {
+                $iterm connect $net
+            }
+        }
+        $input connect $net
+        lassign [$inst getLocation] x y
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        incr added
+    }
+    incr staged $added
+    puts "clock_balance: round $round, $added early leaf drivers given a delay stage"
+    if {!$added} break
+    global_connect
+    estimate_parasitics -placement
+    fc::balance_level $leaf_drivers $target "leaves after stages $round"
+}
+
 set changed 0
 dict for {name entry} $originals {
     lassign $entry inst master
@@ -168,5 +217,5 @@ dict for {name entry} $leaf_drivers {
     }
 }
 set means [lsort -real $means]
-puts [format "clock_balance: %d drivers changed, leaf mean arrivals now %.1f to %.1f ps" \
-    $changed [lindex $means 0] [lindex $means end]]
+puts [format "clock_balance: %d drivers changed, %d delay stages, leaf mean arrivals now %.1f to %.1f ps" \
+    $changed $staged [lindex $means 0] [lindex $means end]]

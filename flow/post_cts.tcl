@@ -119,9 +119,10 @@ puts "post_cts: $moved leaf buffers moved to the median of their sinks, [llength
 # FAR SINKS ON A BUFFER OF THEIR OWN
 # A sink that placement left far from the rest of its leaf (run 13: a load flop of AES round
 # unit 0 97 um from its leaf buffer, entry-queue and GHASH flops 50 um away) came with 61 to
-# 130 ps of clock slew at TT against 60 ps, and late. Sinks more than fc_far_sink um from
-# their leaf driver are grouped (fc_far_group um), and each group gets a buffer at its median,
-# fed from the leaf net. clock_balance.tcl then tunes that buffer like every leaf driver.
+# 130 ps of clock slew at TT against 60 ps, and late. Sinks (register and clock-gate clock
+# pins) more than fc_far_sink um from their driver are grouped (fc_far_group um), and each group
+# gets a buffer at its median; this holds for a net that also drives buffers, as the AES load
+# flop's did. clock_balance.tcl then tunes that buffer like every leaf driver.
 set ::fc_far_sink 30.0
 set ::fc_far_group 20.0
 set far_index 0
@@ -129,18 +130,16 @@ set far_sinks 0
 foreach entry [dict values $depth_of] {
     lassign $entry inst depth output
     set loads {}
-    set only_sinks 1
+    set inputs 0
     foreach iterm [$output getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
+        incr inputs
         set load [$iterm getInst]
-        set name [[$iterm getMTerm] getName]
-        if {[dict exists $depth_of [$load getName]] || $name ne "CLK"} {
-            set only_sinks 0
-            break
+        if {![dict exists $depth_of [$load getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend loads $iterm
         }
-        lappend loads $iterm
     }
-    if {!$only_sinks || [llength $loads] < 2} continue
+    if {![llength $loads] || $inputs < 2} continue
     lassign [$inst getLocation] dx dy
     set far {}
     foreach iterm $loads {
@@ -151,7 +150,18 @@ foreach entry [dict values $depth_of] {
             lappend far [list $iterm $x $y]
         }
     }
-    if {![llength $far] || [llength $far] == [llength $loads]} continue
+    if {![llength $far] || [llength $far] == $inputs} continue
+    # The new buffer is a twin of a buffer driver, fed from the driver's own input, so that its
+    # sinks are not a buffer and a long wire later than the rest (run 14 fed it from the
+    # driver's output: leaf means up to 440 ps at SS against 392 ps in run 13)
+    set feed $output
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                set feed [$iterm getNet]
+            }
+        }
+    }
     while {[llength $far]} {
         lassign [lindex $far 0] - x0 y0
         set group {}
@@ -174,7 +184,7 @@ foreach entry [dict values $depth_of] {
         foreach iterm [$buffer getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             if {[$iterm getIoType] eq "INPUT"} {
-                $iterm connect $output
+                $iterm connect $feed
             } else {
                 $iterm connect $net
             }

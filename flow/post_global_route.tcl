@@ -79,6 +79,43 @@ foreach net [$block getNets] {
         lappend bus $net
     }
 }
+# CLOCK LEAF GUIDES ON M4 AND M5
+# Run 13 routed its clock leaf nets on M2 (4.4 mm) and M3 (4.2 mm), at 46 and 36 ohm/um, while
+# the tree was built and balanced with M5's 19 ohm/um (post_cts.tcl): extraction then put the
+# rxdma stage-1 flops up to 65 ps after the registers' mean at SS, against 50 ps for port
+# registers. Leaf runs therefore move from M2 to M4 and from M3 to M5, pins keeping their via
+# stacks, so that the wires are the ones the tree was balanced with.
+proc fc::clock_leaf_nets {port trunk} {
+    set names {}
+    foreach net $trunk {
+        dict set names [$net getName] 1
+    }
+    set leaves {}
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {![dict exists $names [$net getName]]} {
+            lappend leaves $net
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getSigType] ni {POWER GROUND}} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+set leaf_nets [fc::clock_leaf_nets core_clk $trunk]
+
 set jobs {}
 foreach net $trunk {
     lappend jobs [list $net $lift]
@@ -86,9 +123,13 @@ foreach net $trunk {
 foreach net $bus {
     lappend jobs [list $net {M3 M5}]
 }
+foreach net $leaf_nets {
+    lappend jobs [list $net {M2 M4 M3 M5}]
+}
 
 set lifted 0
 set bus_lifted 0
+set leaf_lifted 0
 foreach job $jobs {
     lassign $job net lift
     # Routing cells that hold a pin of the net
@@ -130,10 +171,10 @@ foreach job $jobs {
         set run [expr {[[$guide getViaLayer] getName] eq $layer}]
         if {[dict exists $lift $layer] && ![dict exists $pin_cells $rect]} {
             set layer [dict get $lift $layer]
-            if {$lift eq {M3 M5}} {
-                incr bus_lifted
-            } else {
-                incr lifted
+            switch -- $lift {
+                {M3 M5} { incr bus_lifted }
+                {M2 M4 M3 M5} { incr leaf_lifted }
+                default { incr lifted }
             }
         }
         dict set guides [list $layer {*}$rect] [list [$guide isCongested] $run]
@@ -186,6 +227,19 @@ foreach net $bus {
     }
 }
 puts "post_global_route: $bus_lifted guides of [llength $bus] rxdma bus nets moved from M3 to M5, $bus_m3 bus guides left on M3 beyond one routing cell"
+set leaf_low 0
+foreach net $leaf_nets {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] in {M2 M3} && ([$box dx] > $cell_x || [$box dy] > $cell_y)} {
+            incr leaf_low
+        }
+    }
+}
+puts "post_global_route: $leaf_lifted guides of [llength $leaf_nets] clock leaf nets moved from M2 and M3 to M4 and M5, $leaf_low leaf guides left on M2 or M3 beyond one routing cell"
+if {$leaf_low} {
+    utl::error FLW 915 "post_global_route: clock leaf guides left on M2 or M3"
+}
 if {[llength $bus] < 256 || $bus_m3} {
     utl::error FLW 914 "post_global_route: rxdma bus nets missing or left on M3"
 }
