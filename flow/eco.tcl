@@ -71,12 +71,22 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
     # then had no access point in the detailed route (DRT-1231). Group members stay unpadded,
     # since the detailed placer crashes on padded members.
     set fresh {}
+    set counts {new 0 resized 0 other 0}
     foreach cell [get_cells *] {
         set inst [sta::sta_to_db_inst $cell]
         if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
             lappend fresh $cell
+            set name [$inst getName]
+            if {![dict exists $before $name]} {
+                dict incr counts new
+            } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+                dict incr counts resized
+            } else {
+                dict incr counts other
+            }
         }
     }
+    puts "eco: unlocked cells outside the stage regions: $counts"
     if {[llength $fresh]} {
         set_placement_padding -instances $fresh -left 1 -right 1
     }
@@ -88,10 +98,23 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
         }
     }
 
+    # A cell that only changed its threshold flavour in place keeps its wires: the flavours of a
+    # cell share one layout. Run 13's round cleared every net of such cells, clock leaf nets of
+    # resized flops among them, and the router then tore up untouched neighbours (308 violations).
     set touched {}
+    set kept 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] old_master old_location
+            if {$old_master eq $master && $old_location eq [$inst getLocation]} continue
+            if {$old_location eq [$inst getLocation]
+                && [regsub {_ASAP7_75t_(SL|L|R)$} $old_master {}] eq [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]} {
+                incr kept
+                continue
+            }
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -104,7 +127,7 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets rerouted"
+    puts "eco: [dict size $touched] nets rerouted, $kept cells changed only in flavour kept their wires"
     # The incremental router counts the untouched wires as fixed and reports overflow that the
     # detailed router clears (run 9), so congestion is allowed here
     global_route -end_incremental -allow_congestion
