@@ -118,20 +118,22 @@ set leaf_nets [fc::clock_leaf_nets core_clk $trunk]
 
 set jobs {}
 foreach net $trunk {
-    lappend jobs [list $net $lift]
+    lappend jobs [list $net $lift trunk]
 }
+# The bus's horizontal runs go up with it, from M2 to M4: a run left on M2 beside a lifted M5
+# run is not connected to it (run 15: DRT-0218 on 8 bus nets, DRT-0229 on M2)
 foreach net $bus {
-    lappend jobs [list $net {M3 M5}]
+    lappend jobs [list $net {M2 M4 M3 M5} bus]
 }
 foreach net $leaf_nets {
-    lappend jobs [list $net {M2 M4 M3 M5}]
+    lappend jobs [list $net {M2 M4 M3 M5} leaf]
 }
 
 set lifted 0
 set bus_lifted 0
 set leaf_lifted 0
 foreach job $jobs {
-    lassign $job net lift
+    lassign $job net lift kind
     # Routing cells that hold a pin of the net
     set pin_cells {}
     foreach iterm [$net getITerms] {
@@ -171,9 +173,9 @@ foreach job $jobs {
         set run [expr {[[$guide getViaLayer] getName] eq $layer}]
         if {[dict exists $lift $layer] && ![dict exists $pin_cells $rect]} {
             set layer [dict get $lift $layer]
-            switch -- $lift {
-                {M3 M5} { incr bus_lifted }
-                {M2 M4 M3 M5} { incr leaf_lifted }
+            switch -- $kind {
+                bus { incr bus_lifted }
+                leaf { incr leaf_lifted }
                 default { incr lifted }
             }
         }
@@ -221,12 +223,12 @@ set bus_m3 0
 foreach net $bus {
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        if {[[$guide getLayer] getName] eq "M3" && [$box dy] > $cell_y} {
+        if {[[$guide getLayer] getName] in {M2 M3} && ([$box dx] > $cell_x || [$box dy] > $cell_y)} {
             incr bus_m3
         }
     }
 }
-puts "post_global_route: $bus_lifted guides of [llength $bus] rxdma bus nets moved from M3 to M5, $bus_m3 bus guides left on M3 beyond one routing cell"
+puts "post_global_route: $bus_lifted guides of [llength $bus] rxdma bus nets moved from M2 and M3 to M4 and M5, $bus_m3 bus guides left on M2 or M3 beyond one routing cell"
 set leaf_low 0
 foreach net $leaf_nets {
     foreach guide [$net getGuides] {
@@ -241,5 +243,5 @@ if {$leaf_low} {
     utl::error FLW 915 "post_global_route: clock leaf guides left on M2 or M3"
 }
 if {[llength $bus] < 256 || $bus_m3} {
-    utl::error FLW 914 "post_global_route: rxdma bus nets missing or left on M3"
+    utl::error FLW 914 "post_global_route: rxdma bus nets missing or left on M2 or M3"
 }
