@@ -629,8 +629,11 @@ its INVx6's own output slew was 69 ps, so the wire, not the driver, made
 the slew. M3 is 0.654 ohm/sq at 18 nm (36 ohm/um), M5 0.463 ohm/sq at 24 nm
 (19 ohm/um); run 13's nets of the same length on M5 stayed within the limit.
 The vertical runs of the bus therefore move from M3 to M5 in the global
-route's guides (flow/post_global_route.tcl, which stops if any run longer
-than one routing cell stays on M3). Halving the resistance puts the 148 um
+route's guides, and its horizontal runs from M2 to M4 with them, so that
+each run stays next to the layer of the one it meets (a run left on M2
+beside one moved to M5 is not connected to it, which stopped run 15's first
+detailed route with DRT-0218). flow/post_global_route.tcl stops if any bus
+run longer than one routing cell stays on M2 or M3. Halving the resistance puts the 148 um
 reach of an INVx6 at about 148 x sqrt(2) = 209 um, beyond the longest net
 (about 165 um). A repeater in the band is not built. The
 stage-to-stage path is a flop, an inverter and the wire, well inside the
@@ -732,8 +735,8 @@ driver that stays more than 12 ps early on the slowest rung therefore gets a
 BUFx4 in front of it, beside it, and the ladder runs again, up to three
 rounds. On run 13's placement this added 261 stages in the first round and
 took the estimated skew over all sinks from 134.9 to 93.7 ps at SS and from
-89.1 to 76.7 ps at FF (the group table of scripts/check_skew.tcl on the tree
-database); moving the upper buffers that lie far from their loads as well
+89.1 to 76.7 ps at FF (scripts/check_skew.tcl with FC_ESTIMATE=1, which
+estimates the wires from placement, on the tree database); moving the upper buffers that lie far from their loads as well
 raised it to 169.9 ps, and that was dropped.
 
 Clock leaf nets route on M4 and M5. Run 13 routed them on M2 (4.4 mm) and M3

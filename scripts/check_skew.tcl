@@ -132,7 +132,15 @@ dict for {name net} $tree_nets {
         lappend unrouted $name
     }
 }
-if {[dict size $spef]} {
+if {[info exists ::env(FC_ESTIMATE)] && $::env(FC_ESTIMATE) eq "1"} {
+    # A trial figure for a tree database before routing (doc/plan.rst, clock tree): wires
+    # estimated from placement, clock nets with M5's resistance as the tree was built
+    source $root/flow/plan.tcl
+    set_wire_rc -signal -layer M3
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    item parasitics 1 "placement estimate (FC_ESTIMATE=1), a trial figure and not a routed one"
+} elseif {[dict size $spef]} {
     dict for {corner path} $spef {
         read_spef -corner $corner $path
     }
