@@ -300,8 +300,8 @@ VDD and VSS are the block's only supplies. Their pins are the M9 straps,
 vertical, and the M8 straps, horizontal, over the whole core. M8 and M9 carry
 nothing else. Inside, M1 and M2 rails feed the rows, M5 and M6 straps lie at a
 5.4 um pitch, and narrow M7 straps sit on the second and third track of every
-group of five, clear of the reserved one. The SRAMs take their supplies from
-M4 bars, reached by the M5 straps above them. The chip grid connects to the
+fourth group of five, clear of the reserved one. The SRAMs take their
+supplies from M4 bars, reached by M5 pairs every 1.08 um above them. The chip grid connects to the
 M9 straps or the M8 straps. The table gives strap centres in x on M9 and in y
 on M8.
 
@@ -321,28 +321,28 @@ on M8.
      - Pitch (um)
    * - VDD
      - M9
-     - 12
+     - 24
      - 1.600
-     - 9.680
-     - 21.600
+     - 6.680
+     - 10.800
    * - VDD
      - M8
-     - 8
+     - 15
      - 1.600
-     - 9.680
-     - 21.600
+     - 6.680
+     - 10.800
    * - VSS
      - M9
-     - 12
+     - 25
      - 1.600
-     - 6.080
-     - 21.600
+     - 3.080
+     - 10.800
    * - VSS
      - M8
-     - 8
+     - 16
      - 1.600
-     - 6.080
-     - 21.600
+     - 3.080
+     - 10.800
 
 .. end of generated supply table
 
@@ -350,10 +350,8 @@ Static IR drop inside the block must stay within 2% of the supply on each
 rail, taken from the M9 pins, with 3 mW for each 256x128 SRAM and 2 mW for
 each other SRAM.
 
-- Measured static IR drop, run 13: 6.40% on VDD at the FIFO bank
-  u_tx_fifo.u_bank2 and 5.58% on VSS at u_tx_fifo.u_bank0, both on the east
-  edge. This misses the 2% limit and is open. The chip's own budget adds to
-  it.
+- Measured static IR drop, run 15: 1.10% (7.7 mV), within the 2% limit.
+  The chip's own budget adds to it.
 
 Clocks
 ------
@@ -383,7 +381,7 @@ every input, the clock pins included, so the chip should drive each clock pin
 at least as hard. In shift mode both clocks run at 10 ns from the same pins.
 
 Insertion delay is from the clock pin to the clock pins of the registers and
-SRAMs, from run 13's final block with extracted wires. The core_clk figures
+SRAMs, from run 15's final block with extracted wires. The core_clk figures
 are scripts/check_skew.tcl's (rising edge, flops and SRAM pins, clock gates
 left out). The hclk figures come from the timing-model session, with the
 functional constraints and their 5% OCV. The core_clk skew misses the
@@ -400,24 +398,24 @@ block's 80 ps target and is open.
      - Skew (ps)
    * - core_clk
      - SS
-     - 289.5
-     - 423.3
-     - 133.8
+     - 322.9
+     - 472.1
+     - 149.3
    * - core_clk
      - FF
-     - 173.2
-     - 260.3
-     - 87.0
+     - 193.9
+     - 289.3
+     - 95.3
    * - hclk
      - SS
-     - 149.1
-     - 209.6
-     - 60.6
+     - 160.2
+     - 239.9
+     - 79.7
    * - hclk
      - FF
-     - 93.0
-     - 127.8
-     - 34.8
+     - 95.8
+     - 156.2
+     - 60.5
 
 Resets
 ------

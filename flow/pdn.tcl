@@ -27,7 +27,11 @@ set group [expr {0.064 * $fc::reserved_m7_period}]
 set first_strap [expr {0.016 + 0.064 + ceil(($core_left - 0.016) / $group) * $group}]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {4 * $group}] \
     -offset [expr {$first_strap - $core_left}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+# The M8 offset keeps every M8 pair inside the M7 straps' extent: at 2.0 the top VSS strap
+# crossed the core's top edge, pdngen ended the M7 straps at it, and its V7 cuts lacked M7 end
+# enclosure (run 15: V7.M7.EN.1 at y = 165.23 um). At 3.2 every V7 array has M7 beyond both
+# ends (checked on run 15's floorplan with pdngen alone).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 3.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
 
 # The deck wants 45 nm between V6 cuts and a wider pitch of V8 cuts than pdngen draws

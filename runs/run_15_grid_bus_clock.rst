@@ -153,3 +153,113 @@ M4), a detailed route of that database got past its guides, and ``make
 signoff`` went on in the same build folder from detailed routing, with the
 clone at 83ec4df. A rebuild at 83ec4df gives the same guides, since the
 global route is the same and the rewrite is applied once.
+
+Detailed routing took 67 minutes at 8 threads (26.5 GB at its peak) and
+ended with no violations (17,509 after the first pass, 2,371 after the
+second).
+
+ECO round
+---------
+
+The round read the extracted block::
+
+    eco: routed block, worst setup 14.3 ps, worst hold -10.2 ps
+    eco: after repair, before routing, worst setup 14.3 ps, worst hold 5.0 ps
+    eco: unlocked cells outside the stage regions: new 15 resized 0 other 0
+    eco: 30 nets rerouted, 0 cells changed only in flavour kept their wires
+
+Setup kept its margin through extraction (+14.3 ps, against -21.3 ps in run
+13). The round's hold figure is the flow's view, with scan enable free. Its
+detailed route stopped on DRT-1231 three times, each on the SE pin of a scan
+flop that the round had not touched, in a fresh session each time (2277ae7)::
+
+    [ERROR DRT-1231] Pin u_rxdma_pipe.stage1_data\[233\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_payload_pack.half_data\[0\]$_DFFE_PP_/SE does not have access point
+
+The third attempt got past its first pass with 104 violations, and was
+stopped 30 minutes after the round began, for the session's time; the block
+went on without the round (a29e830's path). A trial of the same round on run
+13's routed block (130 nets rerouted) had shown 140 violations in its first
+pass, next to the new hold cells at the south rxdma pins. The pins it stops
+on are scan-enable pins of flops whose nets the router tears up near the
+rerouted ones. A likely cause, not checked: in a routed block the access
+points of such a pin meet the wires of its neighbours, which the route from
+scratch did not have to avoid. The round is not a dependable stage yet.
+
+Sign-off
+--------
+
+``signoff run`` on the final block (the routed block without the ECO round)::
+
+    SIGNOFF FAIL fc_tx_crypt (not signed off): 23 passed; failed: drc, slack, electrical; open: clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 13
+     - Run 15
+   * - setup func SS
+     - -21.3 ps
+     - +14.3 ps
+   * - hold FF (func and shift)
+     - -2.5 ps, 1 endpoint
+     - -13.7 ps, 6 endpoints (scan_in[3] and scan_in[9] into SI pins of
+       AES round-unit flops)
+   * - port-register skew SS
+     - 83.2 ps, 48 of 756
+     - 79.2 ps, 7 of 757 (AES round unit 0's slot[1] at 484.8 ps against
+       the mean of 405.7 ps)
+   * - clock-pin slew TT
+     - 130.4 ps, 13 pins
+     - 95.4 ps, 1 pin (u_payload_pack.hdr_ekj0[27])
+   * - slew SS
+     - 0.41 ns, 128 pins (bus 0.376 ns)
+     - 0.532 ns, 56 pins: 24 on one net of a BUFx3 with 25 loads
+       (place6308), 13 each on two more placement-buffer nets; bus 2 pins
+       at 0.321 and 0.324 ns
+   * - static IR drop
+     - 6.40% VDD, 5.58% VSS
+     - 1.10% (7.7 mV), pass
+   * - drc
+     - pass
+     - 8 markers of V7.M7.EN.1 at y = 165.23 um
+   * - power TT
+     - 114 mW
+     - 116.5 mW
+
+The drc markers lie where the top VSS M8 strap (164.28 to 165.88 um, over
+the core's top edge at 165.24 um) meets the M7 straps, which pdngen ended at
+165.249 um, so the V7 cuts have no M7 beyond their end. The deck ran on 92
+of the die's 459 windows, so more of them lie along that edge. After the
+run the M8 offset moved from 2.0 to 3.2 um: pdngen alone on run 15's
+floorplan then gives every M8 pair inside the M7 straps' extent and no V7
+array with less than 11 nm of M7 at an end (at 1.27 um, the first try, the
+top VSS strap still reached past the M7 ends and 206 arrays were short).
+This is not yet run through sign-off.
+
+Own checks: utilization (45.7% at synthesis, 47.9% final), rule 1, SLVT
+share (0.76%), four-state, scan shift and the integration check pass.
+scripts/check_skew.tcl on the extracted block: 149.3 ps at SS and 95.3 ps at
+FF (run 13: 133.8 and 87.0), earliest AES round unit 0's load flop on its
+twin buffer (322.9 ps), latest GHASH operand flops (472.1 ps); the placement
+estimate at the tree had read 116.3 ps, so the tree still moves between the
+estimate and the routed wires. Rule 2: 59 of 489 non-leaf nets (the delay
+stages added 314 non-leaf nets; run 13: 48 of 175). Rule 3: 4 rxdma stage-1
+flops abut a leaf buffer that joined their region, which the region's
+unpadded members allow (runs/rules_run15.txt).
+
+What run 15 shows
+-----------------
+
+- The grid change closed ir as the trials on run 13's block predicted
+  (0.80% and 1.10% there, 1.10% here), and brought one drc rule back, now
+  moved.
+- The margins closed setup (+14.3 ps after extraction); hold at the scan
+  inputs is the flow's view against sign-off's (the round's view read
+  -10.2 ps, sign-off -13.7 ps).
+- The far-sink twins and the stage regions cut the clock-pin slew and the
+  port-register misses, but delay stages, tuned on estimated wires, did not
+  hold up after routing: skew over all sinks rose. The tree needs to be
+  judged on routed or better-estimated wires before more tuning.
+- The ECO round cannot yet be relied on to land a repair on this block.

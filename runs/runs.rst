@@ -135,6 +135,27 @@ plus macros over the core.
      - 0
      - 0 router
      - 47.2%
+   * - 14
+     - clean make signoff of a3255cd, stopped in global routing: its tree
+       read 190.8 ps of skew at SS on the placement estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 15
+     - clean make signoff of 2277ae7; detailed routing stopped on its guides
+       (DRT-0218) and went on from there at 83ec4df; ECO round stopped on
+       DRT-1231 three times; SIGNOFF FAIL (drc, slack, electrical)
+     - 61,410 placed
+     - +14.3
+     - 0
+     - -13.7 func FF
+     - 0
+     - 0 router, 8 deck markers
+     - 47.9%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -144,7 +165,8 @@ Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 (run 4), run_05_first_clock_tree.rst (run 5), run_06_clock_tree_hold.rst
 (run 6), run_08_restitch_and_trunk.rst (run 8) and run_09_first_route.rst
 (run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10), run_11_trunk_guides.rst (run 11),
-run_12_clock_balance.rst (run 12) and run_13_clean_run.rst (run 13).
+run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
+run_15_grid_bus_clock.rst (runs 14 and 15).
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um
