@@ -691,8 +691,12 @@ column they put an M9 pair above the banks. The thin M7 straps (32 nm,
 fourth group of five tracks leaves 14 of each 20 M7 tracks to signals, and
 run 13's global route used 4.3% of M7. Each macro gets M5 pairs every
 1.08 um over its M4 supply bars in a macro grid. The figures are estimates
-on run 13's placement and power; the run that builds this grid gives the
-signed-off ones.
+on run 13's placement and power; run 15 built this grid and sign-off read
+1.10% (7.7 mV). Its top VSS M8 strap crossed the core's top edge, where
+pdngen ends the M7 straps, and its V7 cuts lacked M7 end enclosure
+(V7.M7.EN.1); the M8 pairs therefore start 3.2 um from the core's edge, which
+keeps every pair inside the M7 straps' extent (pdngen on run 15's floorplan;
+not yet through sign-off).
 
 Clock tree
 ~~~~~~~~~~
@@ -737,7 +741,11 @@ rounds. On run 13's placement this added 261 stages in the first round and
 took the estimated skew over all sinks from 134.9 to 93.7 ps at SS and from
 89.1 to 76.7 ps at FF (scripts/check_skew.tcl with FC_ESTIMATE=1, which
 estimates the wires from placement, on the tree database); moving the upper buffers that lie far from their loads as well
-raised it to 169.9 ps, and that was dropped.
+raised it to 169.9 ps, and that was dropped. On run 15's own placement the
+estimate at the tree read 116.3 ps at SS, and the extracted block 149.3 ps
+(run 13: 133.8 ps), so the stages tuned on estimated wires did not hold up
+after routing, while the clock-pin slew and the port-register misses fell
+(runs/run_15_grid_bus_clock.rst).
 
 Clock leaf nets route on M4 and M5. Run 13 routed them on M2 (4.4 mm) and M3
 (4.2 mm), at 46 and 36 ohm/um, while the tree was balanced with M5's
