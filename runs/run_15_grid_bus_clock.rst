@@ -151,8 +151,9 @@ well. The rewrite of 83ec4df was applied to run 15's global-route database
 (the global route itself unchanged; 271 more bus guides moved from M2 to
 M4), a detailed route of that database got past its guides, and ``make
 signoff`` went on in the same build folder from detailed routing, with the
-clone at 83ec4df. A rebuild at 83ec4df gives the same guides, since the
-global route is the same and the rewrite is applied once.
+clone at 83ec4df. A rebuild at 83ec4df should give the same guides, since
+the global route would be the same and the rewrite is applied once; no
+rebuild checked this.
 
 Detailed routing took 67 minutes at 8 threads (26.5 GB at its peak) and
 ended with no violations (17,509 after the first pass, 2,371 after the
