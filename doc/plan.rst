@@ -646,6 +646,18 @@ BUFx3 driving 25 loads 60 um away, 0.545 ns on the global routes and 0.532 ns
 at sign-off), and a second repair on its final routes buffered all 15, so the
 flow repairs slew once more there, before the guides are rewritten.
 
+Routed wires still differ from their guides. Run 17's sign-off had 23 pins
+over 0.32 ns at SS, on nets whose detailed routes ran longer than their
+guides: the stage-1 scan-enable net inside its region (a BUFx5 LVT driving 47
+SE pins, 0.335 ns), 5 bus nets behind INVx6 RVT drivers (up to 0.327 ns) and an
+AO21x1 driving a 65 um net (0.328 ns). The ECO round extracts the routed block
+(its slews equal sign-off's to 0.01 ps on those pins) and steps up the driver
+of every pin over 305 ps, 15 ps under the limit: first the same cell in LVT,
+which keeps its layout and its wires, then larger LVT sizes, until the pin is
+under 305 ps on those parasitics. On run 17's routed block that stepped 22
+drivers (18 bus inverters: 9 to INVx6, 6 to INVx8 and 3 to INVx11 LVT; the scan-enable
+BUFx5 to BUFx8 LVT; two AO21x1 to LVT; one BUFx2 to BUFx3), all under 305 ps.
+
 The data flow sets the rest. The round units run along the south edge beside
 their key RAMs, frame_builder and the payload intake sit in the north-west,
 and GHASH, the keystream XOR, frame_merge, the CRC and the FIFO write port sit
@@ -900,6 +912,38 @@ into and out of that order run upward by at most the spread above and below
 the mean; they are inside the block, where hold repair sees them. On run 15's
 placement the heads and tails of all 16 chains came within 3 ps of the mean
 at the tree's estimate.
+
+The rxdma stage-1 flops stayed the latest port registers after routing: run
+17's sign-off read stage1_data[34] 53.7 ps after the mean at SS. Their leaf
+buffers lie in the stage-1 region at the south edge, 70 um below the level-4
+buffer that drives them (clkbuf_4_14__f, a BUFx8 LVT at mid-die), and the
+routed net reached the farthest leaf with 104 ps of slew and 26 ps of wire
+delay. The ECO round, on the extracted block and the flow's SDC read again
+there, takes the leaf buffers above the port registers later than the mean
+by 40 ps at SS late, and the buffers above them, and swaps them one at a
+time, those above the most late registers first, to the SLVT flavour of the
+same cell (same layout, so no clock wire moves) until the latest port
+register is within 50 ps of the mean (sign-off's midway arrival reads about
+7 ps less than this late one). On run 17's routed block two swaps
+(clkbuf_4_14__f and clkbuf_leaf_181) took the latest from 61.1 to 48.7 ps,
+and the input paths into those flops lost as much setup slack: 6.8 ps before
+the round, -6.2 ps after the swaps, +9.7 ps after its setup repair (8 ps
+margin) and hold repair (+5.7 ps). The tree itself still hangs the stage-1
+leaves on a mid-die buffer; a level-4 buffer nearer the south edge for them
+is not built.
+
+The same round then trims the core-clock skew (the specification's 80 ps),
+which run 17's block read at 98.7 ps at SS in scripts/check_skew.tcl: the
+buffer above the latest sink goes to the next faster flavour, or the one above
+the earliest to the next slower, whichever extreme lies farther from the mean,
+one swap at a time while the spread shrinks, to 72 ps at SS late with the
+SDC's derates (the round's figure read 107.1 ps where check_skew.tcl read
+98.7). On run 17's routed block, after the port-register swaps, five swaps took
+it from 94.6 to 78.9 ps (at the round's trial target of 80 ps): AES round unit
+0's three earliest leaves and the buffer above them from SLVT to LVT, and one
+stage buffer above the stage-1 flops from RVT to LVT; the latest port register
+then stood 41.3 ps after the mean, and setup and hold repair left +9.7 and
++5.1 ps.
 
 Verification
 ------------

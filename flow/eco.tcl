@@ -268,17 +268,127 @@ foreach inst_name $candidates {
         replace_cell $cell $original
     }
 }
+puts [format "eco: %d clock buffers above the late port registers to SLVT, latest port register %.1f -> %.1f ps after the mean at SS" \
+    [dict size $clock_swaps] $latest $now]
+
+# CORE-CLOCK SKEW
+# The specification bounds core-clock skew to 80 ps. Run 17's block read 98.7 ps at SS in
+# scripts/check_skew.tcl (65.7 ps at FF): AES round units 0, 2 and 3 were the earliest sinks
+# (their gated trees, from 266 ps) and the rxdma stage-1 flops the latest (to 365 ps), around a
+# bulk about 70 ps wide. Leaf buffers, and the buffers above them, change flavour one at a time
+# here, like the port-register step: the buffer above the latest sink to the next faster
+# flavour, or that above the earliest to the next slower one, whichever extreme lies farther
+# from the mean, while the spread shrinks. A swap that does not shrink it is taken back, and the
+# step stops at fc::eco_skew_target or after fc::eco_skew_swaps swaps. The figure is the late
+# arrival at SS with the SDC's derates, over flop and macro clock pins of core_clk; on run 17's
+# block it read 107.1 ps where check_skew.tcl, without derates, read 98.7 ps.
+namespace eval fc {
+    variable eco_skew_target 72.0   ;# ps at SS late: check_skew.tcl read 0.92 times this figure on run 17
+    variable eco_skew_swaps 60
+}
+
+proc fc::eco_core_sinks {} {
+    set pins {}
+    set core [get_clocks core_clk]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set pin_name [expr {[fc::is_flop $master] ? "CLK" : ([$master isBlock] ? "clk" : "")}]
+        if {$pin_name eq ""} continue
+        set pin [get_pins -quiet [$inst getName]/$pin_name]
+        if {[llength $pin] != 1} continue
+        if {[lsearch -exact [lmap c [get_property $pin clocks] {get_property $c full_name}] core_clk] < 0} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# {earliest-pin latest-pin spread mean}
+proc fc::eco_skew {pins} {
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        if {$arrival < $low} { set low $arrival; set early $pin }
+        if {$arrival > $high} { set high $arrival; set late $pin }
+    }
+    return [list $early $late [expr {$high - $low}] [expr {$sum / [llength $pins]}] $low $high]
+}
+
+proc fc::eco_flavour_step {master_name direction} {
+    # The next faster (SL before L before R) or slower flavour of a buffer, or ""
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} $master_name -> stem vt]} { return "" }
+    set order {R L SL}
+    set next [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+    if {$next < 0 || $next >= [llength $order]} { return "" }
+    return ${stem}_ASAP7_75t_[lindex $order $next]
+}
+
+set skew_swaps {}
+set sink_pins [fc::eco_core_sinks]
+lassign [fc::eco_skew $sink_pins] early late spread mean low high
+set skew_before $spread
+puts [format "eco: core_clk skew %.1f ps at SS late over %d sinks (%s %.1f to %s %.1f ps)" \
+    $spread [llength $sink_pins] [get_full_name $early] $low [get_full_name $late] $high]
+set tried {}
+while {$spread > $fc::eco_skew_target && [dict size $skew_swaps] < $fc::eco_skew_swaps} {
+    # The extreme farther from the mean first, then the other one
+    set sides [list [list $late faster] [list $early slower]]
+    if {$high - $mean < $mean - $low} {
+        set sides [lreverse $sides]
+    }
+    set done 0
+    foreach side $sides {
+        lassign $side pin direction
+        # The buffers above the pin, nearest first
+        set chain {}
+        set inst [fc::eco_clock_driver [sta::sta_to_db_pin $pin]]
+        while {$inst ne "NULL" && [llength $chain] < 3} {
+            lappend chain $inst
+            set inst [fc::eco_clock_driver [lindex [lmap i [$inst getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]]
+        }
+        foreach inst $chain {
+            set name [$inst getName]
+            if {[dict exists $tried $name,$direction]} continue
+            dict set tried $name,$direction 1
+            set original [[$inst getMaster] getName]
+            set swapped [fc::eco_flavour_step $original $direction]
+            if {$swapped eq ""} continue
+            set cell [get_cells $name]
+            replace_cell $cell $swapped
+            lassign [fc::eco_skew $sink_pins] new_early new_late new_spread new_mean new_low new_high
+            if {$new_spread < $spread} {
+                set first [expr {[dict exists $skew_swaps $name] ? [lindex [dict get $skew_swaps $name] 0] : $original}]
+                dict set skew_swaps $name [list $first $swapped]
+                puts [format "eco: clock buffer %s %s -> %s, skew %.1f -> %.1f ps" $name $original $swapped $spread $new_spread]
+                lassign [list $new_early $new_late $new_spread $new_mean $new_low $new_high] early late spread mean low high
+                set done 1
+                break
+            }
+            replace_cell $cell $original
+        }
+        if {$done} break
+    }
+    if {!$done} break
+}
+puts [format "eco: %d clock buffers change flavour for skew, %.1f -> %.1f ps at SS late" [dict size $skew_swaps] $skew_before $spread]
+# The port registers' latest arrival after these swaps, which the step above bounded
+lassign [fc::eco_port_lateness $port_pins] - latest_after -
+puts [format "eco: latest port register %.1f ps after the mean at SS late" $latest_after]
+dict for {inst_name entry} $skew_swaps {
+    replace_cell [get_cells $inst_name] [lindex $entry 0]
+}
 dict for {inst_name entry} $clock_swaps {
     replace_cell [get_cells $inst_name] [lindex $entry 0]
 }
-puts [format "eco: %d clock buffers above the late port registers to SLVT, latest port register %.1f -> %.1f ps after the mean at SS" \
-    [dict size $clock_swaps] $latest $now]
 
 # REPAIR ROUND
 # Only a block that misses setup or hold, or has weak bus drivers, slew steps or clock swaps,
 # is touched. New and resized cells are placed with the others locked, the nets whose pins moved lose their wires, and the
 # router fills them in.
-if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps] || [dict size $clock_swaps]} {
+if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps] || [dict size $clock_swaps]
+    || [dict size $skew_swaps]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -289,7 +399,7 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps
         lassign $entry inst vt
         $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_$vt]
     }
-    dict for {inst_name entry} [dict merge $slew_steps $clock_swaps] {
+    dict for {inst_name entry} [dict merge $slew_steps $clock_swaps $skew_swaps] {
         [sta::sta_to_db_inst [get_cells $inst_name]] swapMaster [[ord::get_db] findMaster [lindex $entry 1]]
     }
     fc::eco_report "after the slew and clock steps"
