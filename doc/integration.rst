@@ -350,7 +350,7 @@ Static IR drop inside the block must stay within 2% of the supply on each
 rail, taken from the M9 pins, with 3 mW for each 256x128 SRAM and 2 mW for
 each other SRAM.
 
-- Measured static IR drop, run 17: 0.85% on VDD and 1.25% on VSS (8.7 mV), within the 2% limit.
+- Measured static IR drop, run 18: 0.85% on VDD and 1.25% on VSS (8.7 mV), within the 2% limit.
   The chip's own budget adds to it.
 
 Clocks
@@ -381,11 +381,11 @@ every input, the clock pins included, so the chip should drive each clock pin
 at least as hard. In shift mode both clocks run at 10 ns from the same pins.
 
 Insertion delay is from the clock pin to the clock pins of the registers and
-SRAMs, from run 17's final block with extracted wires. The core_clk figures
+SRAMs, from run 18's final block with extracted wires. The core_clk figures
 are scripts/check_skew.tcl's (rising edge, flops and SRAM pins, clock gates
 left out). The hclk figures come from the timing-model session, with the
-functional constraints and their 5% OCV. The core_clk skew misses the
-block's 80 ps target at SS and meets it at FF; the SS miss is open.
+functional constraints and their 5% OCV. The core_clk skew meets the
+block's 80 ps target at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -398,14 +398,14 @@ block's 80 ps target at SS and meets it at FF; the SS miss is open.
      - Skew (ps)
    * - core_clk
      - SS
-     - 266.1
-     - 364.8
-     - 98.7
+     - 275.0
+     - 343.4
+     - 68.5
    * - core_clk
      - FF
-     - 168.6
-     - 234.2
-     - 65.7
+     - 168.5
+     - 224.6
+     - 56.1
    * - hclk
      - SS
      - 160.3

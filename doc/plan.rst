@@ -943,7 +943,9 @@ it from 94.6 to 78.9 ps (at the round's trial target of 80 ps): AES round unit
 0's three earliest leaves and the buffer above them from SLVT to LVT, and one
 stage buffer above the stage-1 flops from RVT to LVT; the latest port register
 then stood 41.3 ps after the mean, and setup and hold repair left +9.7 and
-+5.1 ps.
++5.1 ps. In run 18 the round made 21 swaps, to 71.9 ps, and
+scripts/check_skew.tcl read 68.5 ps at SS and 56.1 ps at FF on the final
+block; sign-off read the port-register skew at 30.9 ps at SS.
 
 Verification
 ------------

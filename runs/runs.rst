@@ -178,6 +178,18 @@ plus macros over the core.
      - 0
      - 0 router, 0 deck markers
      - 47.6%
+   * - 18
+     - clean make signoff of e09ea7a, one command; the ECO round steps up
+       slew drivers and swaps clock-buffer flavours for port-register and
+       core-clock skew; SIGNOFF FAIL on rebuilt only (views of run 17); again
+       on the same block with its views committed (6dd9a6f): SIGNOFF PASS
+     - 60,523 placed
+     - +9.8
+     - 0
+     - +6.8 func FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.6%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -188,8 +200,8 @@ Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 (run 6), run_08_restitch_and_trunk.rst (run 8) and run_09_first_route.rst
 (run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10), run_11_trunk_guides.rst (run 11),
 run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
-run_15_grid_bus_clock.rst (runs 14 and 15) and run_17_chains_tree_layers.rst
-(runs 16 and 17).
+run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
+(runs 16 and 17) and run_18_eco_slew_clock.rst (run 18).
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um

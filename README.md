@@ -10,46 +10,44 @@ states and exchange contexts. The chip's 256-bit receive DMA bus passes through
 two register stages. The block is one flat level on ASAP7 at 1.0 GHz, with 13
 SRAM macros and about 56,000 placed cells.
 
-![Routed block, run 17: M2 (grey) to M7 (violet) drawn from the bottom up, with the supply straps over them; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
+![Routed block, run 18: M2 (grey) to M7 (violet) drawn from the bottom up, with the supply straps over them; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
 
-The picture is the final GDS of run 17 (clean clone of e582bcc, detailed
-routing onwards at 170d82b), drawn by scripts/gds_image.py (`make
-layout-picture`).
+The picture is the final GDS of run 18 (clean clone of e09ea7a), drawn by
+scripts/gds_image.py (`make layout-picture`).
 
 ## Status
 
-The block is **not signed off**. Run 17 is `make signoff THREADS=8
-FLOW_THREADS=8` from a clean checkout of e582bcc through global routing. Its
-detailed route stopped on DRT-0155 (a signal guide on M6 while the signal
-range kept in the database ended at M5); 170d82b gives the detailed router
-M2 to M7 back, and `make signoff` went on in the same build folder from
-detailed routing with the clone at 170d82b, which changes nothing that runs
-before it. So it is not one uninterrupted command. The ECO round repaired 8
-hold endpoints and routed clean on its second attempt (the first stopped on
-DRT-1231). runs/run_17_chains_tree_layers.rst gives the causes, the trials
+The sign-off command passes on run 18's block (SIGNOFF PASS, on the second
+sign-off run below), and the project's own checks pass except rule 2 of the
+manufacturability rules, so the block is **not closed**: rule 2 is open, and
+the one-command run itself ended on the stale views.
+
+Run 18 is `make signoff THREADS=8 FLOW_THREADS=8` from a clean checkout of
+e09ea7a with an empty build folder, one command from synthesis to the
+sign-off and the own checks. Its sign-off verdict was
+
+    SIGNOFF FAIL fc_tx_crypt (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+and every other check passed. rebuilt failed only because views/ still held
+run 17's timing models: the committed views can only come from a block that
+exists. Run 18's views were then committed (6dd9a6f, the abstract unchanged,
+the two timing models rewritten), and scripts/signoff.sh was run again on
+run 18's block from a clone of 6dd9a6f, with its own build folder that reads
+run 18's flow results (not a new `make signoff`):
+
+    SIGNOFF PASS fc_tx_crypt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+A rebuild at 6dd9a6f is expected to give the same block and views, since run
+18 repeated run 17's placement and detailed route exactly (same code, same
+thread count), but it was not run.
+
+Of the project's own checks, utilization, core-clock skew (68.5 ps at SS,
+56.1 ps at FF), rules 1 and 3, the SLVT share, four-state, scan shift, the
+integration check and the bad-input cases pass. Rule 2 fails (68 of 354
+non-leaf core_clk nets leave M6 and M7 beyond pin access) and is listed in
+signoff/pending. runs/run_18_eco_slew_clock.rst gives the causes, the trials
 and the figures. Figures that rest on the SRAM views are estimates, since
 those views are typical only.
-
-Run 17's sign-off verdict was SIGNOFF FAIL: 23 checks passed; drc and slack
-passed every item but failed on their pending rows, which run 17's clone
-still carried from run 15 (both rows are removed now); clocks (port-register
-skew at SS), electrical (23 pins at SS) and rebuilt (views/ held run 15's)
-stood open on their pending rows. The own checks: utilization, rules 1 and
-3, SLVT share, four-state, scan shift and the integration check pass; rule 2
-and core-clock skew fail and are listed in signoff/pending. views/ now holds
-run 17's abstract and timing models, so the rebuilt row is gone; that a
-rebuild gives the same views is expected (same code before detailed routing,
-the same thread count) and not yet checked.
-
-With those rows removed and run 17's views committed (6b4f89d),
-scripts/signoff.sh was run again on run 17's block in the same build folder
-(not a new `make signoff`):
-
-    SIGNOFF OPEN fc_tx_crypt (not signed off): 26 passed; open: clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
-
-rebuilt, slack and drc pass there. What stands between the block and
-SIGNOFF PASS is the port-register skew at SS and the slew at SS below, and,
-for the project's own checks, rule 2 and the core-clock skew at SS.
 
 RTL freeze came with run 9 at 9cce983. One change followed, with its reason
 from a report: the rtl check of run 9 found 35 registers without a partner,
@@ -58,35 +56,35 @@ ccfafcf stores no such bits. The outline is a die of 265.248 x 166.320 um
 (44,116 um2) around a core of 263.088 x 164.160 um, locked in
 signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 
-| Target | Limit | Measured, run 17 | Source |
+| Target | Limit | Measured, run 18 | Source |
 |---|---|---|---|
-| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 17 |
-| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 17 |
-| Setup slack, extracted, 5% OCV, func at SS | 0 ps | +6.3 ps (rxdma_in_data[74] into stage 1) | slack, run 17 |
-| Hold slack, func and shift | 0 ps | +7.2 ps at FF, +16.1 ps at SS | slack, run 17 |
-| Port-register skew (sign-off) | 50 ps | 53.7 ps SS (16 of 753 registers, rxdma stage 1), 43.9 ps TT, 39.1 ps FF | clocks, run 17 |
-| Clock-pin slew at TT (sign-off) | 60 ps | 47.9 ps, 0 of 8,013 pins over | clocks, run 17 |
-| Slew at SS (sign-off) | 320 ps | 334.6 ps, 23 pins over (16 stage-1 SE pins, 5 bus pins); TT and FF pass | electrical, run 17 |
-| DRC (the kit's deck, sampled windows) | clean | 0 judged markers | drc, run 17 |
-| Core-clock skew over flops and macro pins | 80 ps | 98.7 ps SS, 65.7 ps FF (own extraction; the same on sign-off's SPEF) | scripts/check_skew.tcl, run 17 |
-| Static IR drop | 2% per rail | 0.85% VDD, 1.25% VSS (8.7 mV) | ir, run 17 |
-| Power, sustained workload at TT | none | 116.2 mW | power, run 17 |
-| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 17 |
-| Clock non-leaf nets on M6 and M7 | 0 violations | 66 of 354 nets | scripts/check_rules.tcl, run 17 |
-| One site of padding beside cells of five or more signal pins | 0 violations | 0 of 12,855 cells | scripts/check_rules.tcl, run 17 |
-| Utilization at synthesis / final | 46% / *own* at most 70% | 45.7% / 47.6% | scripts/check_utilization.tcl, run 17 |
-| SLVT share of standard cells | 25% | 0.73% | scripts/check_vt.tcl, run 17 |
-| Die area | 44,110 to 44,122 um2 | 44,116 um2 | goals, run 17 |
-| Routing, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics | clean | pass | run 17 |
-| Mutants, coverage | 85% of all, 70% of control; 90% lines and branches | pass (28 of 30, 93.3%; 20 of 20; 99.4% lines, 98.3% branches) | run 17 |
+| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 18 |
+| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 18 |
+| Setup slack, extracted, 5% OCV, func at SS | 0 ps | +9.8 ps (rxdma_in_data[9] into stage 1) | slack, run 18 |
+| Hold slack, func and shift | 0 ps | +6.8 ps at FF, +12.7 ps at SS | slack, run 18 |
+| Port-register skew (sign-off) | 50 ps | 30.9 ps SS, 28.5 ps TT, 30.0 ps FF | clocks, run 18 |
+| Clock-pin slew at TT (sign-off) | 60 ps | 47.9 ps, 0 of 8,013 pins over | clocks, run 18 |
+| Slew at SS (sign-off) | 320 ps | 302.9 ps, 0 pins over (a bus pin of stage 2) | electrical, run 18 |
+| DRC (the kit's deck, sampled windows) | clean | 0 judged markers | drc, run 18 |
+| Core-clock skew over flops and macro pins | 80 ps | 68.5 ps SS, 56.1 ps FF (sign-off's SPEF) | scripts/check_skew.tcl, run 18 |
+| Static IR drop | 2% per rail | 0.85% VDD, 1.25% VSS (8.7 mV) | ir, run 18 |
+| Power, sustained workload at TT | none | 116.2 mW | power, run 18 |
+| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 18 |
+| Clock non-leaf nets on M6 and M7 | 0 violations | 68 of 354 nets | scripts/check_rules.tcl, run 18 |
+| One site of padding beside cells of five or more signal pins | 0 violations | 0 of 12,855 cells | scripts/check_rules.tcl, run 18 |
+| Utilization at synthesis / final | 46% / *own* at most 70% | 45.7% / 47.6% | scripts/check_utilization.tcl, run 18 |
+| SLVT share of standard cells | 25% | 0.75% | scripts/check_vt.tcl, run 18 |
+| Die area | 44,110 to 44,122 um2 | 44,116 um2 | goals, run 18 |
+| Routing, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics | clean | pass | run 18 |
+| Mutants, coverage | 85% of all, 70% of control; 90% lines and branches | pass (28 of 30, 93.3%; 20 of 20; 99.4% lines, 98.3% branches) | run 18 |
 
 Limits marked *own* are the project's and not the specification's.
 
 ## Release 1.0
 
 Release 1.0 is the block of run 13, handed off **not signed off**; the
-blocks of runs 15 and 17 have not had a release run. Its views were the
-abstract and timing models committed in b1630b7 (views/ now holds run 17's)
+blocks of runs 15, 17 and 18 have not had a release run. Its views were the
+abstract and timing models committed in b1630b7 (views/ now holds run 18's)
 and the netlists,
 SPEF and mode constraints that `make views` writes from the final database. `signoff run --release` on run 13's block gave:
 
@@ -103,36 +101,36 @@ the supplies, the clocks and the figures that the top level must allow for.
 
 ## Closed and open
 
-Closed in run 17 (runs/run_17_chains_tree_layers.rst): hold (-13.7 ps to
-+7.2 ps: scan chains now begin and end on the leaf nets nearest the clock's
-mean, and the ECO round routed), DRC (the M8 offset, 0 judged markers), the
-clock-pin slew (95.4 ps to 47.9 ps: no sink on a net that drives buffers,
-and a slew bound after balancing), the 0.532 ns net and most other slew
-misses (a second slew repair on the global route's final routes), and rule
-3 (cells moved off the unpadded stage registers). Setup held (+6.3 ps), the
-IR drop stayed within 2% (1.25%), and core-clock skew fell from 149.3 to
-98.7 ps at SS and to 65.7 ps at FF, which passes.
+Closed in run 18 (runs/run_18_eco_slew_clock.rst), all in the ECO round on
+the extracted block:
 
-Open, each with its row in signoff/pending:
+- Slew at SS: 23 pins over, worst 334.6 ps, to 0 pins, worst 302.9 ps. Every
+  pin over 305 ps has its driver stepped up (the same cell in LVT, then larger
+  LVT sizes): 22 drivers, among them 18 bus inverters and the stage-1
+  scan-enable buffer.
+- Port-register skew at SS: 53.7 ps to 30.9 ps. The stage-1 leaves hang 70 um
+  below their level-4 buffer; that buffer and the farthest leaf go to SLVT
+  (same layout, no wire moves).
+- Core-clock skew at SS: 98.7 ps to 68.5 ps (FF 65.7 to 56.1 ps). 21 clock
+  buffers change flavour one at a time at the farther extreme.
+- The round reads the flow's SDC again on the extracted parasitics, so the port
+  budgets count from the routed mean; setup repair keeps 8 ps. Setup +9.8 ps,
+  hold +6.8 ps at FF.
 
-- Port-register skew at SS: 53.7 ps against 50 (TT and FF pass), 16 rxdma
-  stage-1 flops, which are also the latest sinks of the core-clock skew
-  (364.8 ps at SS). Their leaf buffers join the stage region and may be
-  moved within it to free the registers' padding; not yet traced.
-- Core-clock skew at SS: 98.7 ps against 80 (earliest AES round unit 0 at
-  266.1 ps, latest rxdma stage 1). Run 17's make signoff read it with the
-  script's own extraction, since scripts/signoff.sh matched sign-off's SPEF
-  names by case (fixed after run 17); the script on sign-off's SPEF files of
-  run 17 gave the same 98.7 and 65.7 ps.
-- Slew at SS: 23 pins, worst 334.6 ps: the scan-enable net inside the
-  stage-1 region (16 SE pins) and 5 bus pins of stage 2 behind INVx6 RVT
-  drivers (320.8 to 326.6 ps); TT and FF pass.
-- Rule 2 on 66 of 354 trunk nets, mostly jogs of 0.13 to 0.26 um just past
-  pin access, and one net (clknet_1_0__leaf_core_clk) with 54.5 um on M1 to
-  M5.
+Open, with its row in signoff/pending:
+
+- Rule 2 on 68 of 354 trunk nets, mostly jogs of 0.13 to 0.26 um on M1 to M5
+  just past pin access, and one net (clknet_1_0__leaf_core_clk) with 54.5 um
+  on M1 to M5. Not changed in run 18, whose changes are after detailed routing.
+
+Seen and left as they are:
+
 - The ECO round's first detailed route stops on DRT-1231 at the SE pin of a
-  flop it did not touch (u_payload_pack.half_data[0], in runs 15 and 17); the
-  retry that clears that net's wires routed in run 17.
+  flop it did not touch (u_payload_pack.half_data[0], in runs 15, 17 and 18);
+  the retry that clears that net's wires routes clean. The cause is not
+  settled.
+- The stage-1 leaves still hang on a mid-die level-4 buffer; the round's swaps
+  compensate on the built tree rather than moving that buffer.
 
 ## Using it
 
