@@ -646,9 +646,9 @@ BUFx3 driving 25 loads 60 um away, 0.545 ns on the global routes and 0.532 ns
 at sign-off), and a second repair on its final routes buffered all 15, so the
 flow repairs slew once more there, before the guides are rewritten.
 
-Routed wires still differ from their guides. Run 17's sign-off had 23 pins
-over 0.32 ns at SS, on nets whose detailed routes ran longer than their
-guides: the stage-1 scan-enable net inside its region (a BUFx5 LVT driving 47
+Routed wires still differ from the global route's estimate. Run 17's
+sign-off had 23 pins over 0.32 ns at SS that the stage's repair had passed:
+the stage-1 scan-enable net inside its region (a BUFx5 LVT driving 47
 SE pins, 0.335 ns), 5 bus nets behind INVx6 RVT drivers (up to 0.327 ns) and an
 AO21x1 driving a 65 um net (0.328 ns). The ECO round extracts the routed block
 (its slews equal sign-off's to 0.01 ps on those pins) and steps up the driver

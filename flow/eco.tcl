@@ -42,10 +42,9 @@ puts "eco: [llength $weak_drivers] weak drivers of rxdma nets between the stages
 
 # SLEW ON THE ROUTED WIRES
 # The flow repairs slew on the global route's estimate with a 20% margin, and the routed wires
-# still came out over at SS: run 17's sign-off had 23 pins over 0.32 ns, all on nets whose
-# detailed routes are longer than their guides (the stage-1 scan-enable net inside its region,
-# 16 SE pins at up to 0.3346 ns behind a BUFx5; 5 bus pins behind INVx6 RVT drivers, up to
-# 0.3266 ns; one AO21x1 driving a 65 um net, 0.328 ns). This extraction gives the same slews as
+# still came out over at SS: run 17's sign-off had 23 pins over 0.32 ns (16 SE pins of the
+# stage-1 scan-enable net inside its region at up to 0.3346 ns behind a BUFx5; 5 bus pins
+# behind INVx6 RVT drivers, up to 0.3266 ns; one AO21x1 driving a 65 um net, 0.328 ns). This extraction gives the same slews as
 # sign-off's to 0.01 ps on those pins. Each driver of a pin over fc::eco_slew_target steps up
 # its ladder (the same cell in LVT, then larger LVT sizes; SLVT cells larger SLVT sizes) until
 # the pin is under it, judged on these parasitics. The steps are applied in the round below.

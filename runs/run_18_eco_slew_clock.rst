@@ -15,13 +15,14 @@ Slew at SS, 23 pins::
 
     slew/func/SS: 23 pins over; worst u_rxdma_pipe.stage1_data[212]$_DFF_P_/SE 0.3346 ns (at most 0.32)
 
-All 23 sat on nets whose detailed routes ran longer than their guides: the
-stage-1 scan-enable net inside its region (a BUFx5 LVT driving 47 SE pins, its
+They were the stage-1 scan-enable net inside its region (a BUFx5 LVT driving 47 SE pins, its
 own output slew 174 ps, 335 ps at the far pins), bus nets behind INVx6 RVT
 drivers (driver slew 119 ps, 327 ps at the stage-2 D pin, the wire making the
 rest), and an AO21x1 RVT driving a 65 um net (0.328 ns). The global-route
-stage repairs slew on the guides with a 20% margin and never saw these; the
-ECO round's extraction gives the same slews as sign-off's to 0.01 ps.
+stage repairs slew on its own wire estimate with a 20% margin, and these pins
+were over only on the extracted wires (how far the routes differ from the
+guides on these nets was not measured). The ECO round's extraction gives the
+same slews as sign-off's to 0.01 ps on them.
 
 Port-register skew at SS::
 
@@ -64,8 +65,8 @@ What changed
 Trials on run 17's routed block
 -------------------------------
 
-The round was tried on run 17's routed block before fill (5_3_fillcell.odb,
-which run 18 reproduces) in a scratch build folder, the first time without the
+The round was tried on run 17's routed block before the round (5_3_fillcell.odb;
+run 18's detailed route gave the same violation counts pass by pass) in a scratch build folder, the first time without the
 skew trim and through its detailed route, finish and a sign-off run, the
 second time with the trim and stopped after the round's repair.
 
