@@ -421,7 +421,18 @@ proc lower_length {net} {
                 set covered [expr {$covered + max(0, $pin_access - [dict get $best $node])}]
             }
         }
-        set excess [expr {$excess + max(0, $length - $covered)}]
+        set over [expr {max(0, $length - $covered)}]
+        set excess [expr {$excess + $over}]
+        # The kind of each offending segment, for the report: a dip is lower wire that no pin
+        # reaches along the lower layers (the net leaves M6 or M7 and comes back), a run goes on
+        # from a pin's access beyond pin_access
+        if {$over > 0} {
+            set kind [expr {[dict exists $best $from] || [dict exists $best $to] ? "run" : "dip"}]
+            dict incr ::offence_count "$kind [lindex $from 0]"
+            dict set ::offence_length "$kind [lindex $from 0]" \
+                [expr {([dict exists $::offence_length "$kind [lindex $from 0]"] ?
+                        [dict get $::offence_length "$kind [lindex $from 0]"] : 0) + $over}]
+        }
     }
     return $excess
 }
@@ -436,6 +447,8 @@ proc pin_boxes_cached {net} {
 
 set layer_hits {}
 set unrouted {}
+set offence_count {}
+set offence_length {}
 foreach net [dict values $trunk] {
     if {[$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
@@ -455,6 +468,17 @@ if {![dict size $trunk]} {
     item rule_clock_layers [expr {![llength $layer_hits]}] [expr {[llength $layer_hits] ?
         "[llength $layer_hits] of [dict size $trunk] non-leaf core_clk nets leave M6 and M7 beyond pin access: [some $layer_hits]" :
         "0 violations on [dict size $trunk] non-leaf core_clk nets"}]
+    if {[llength $layer_hits]} {
+        set kinds {}
+        foreach key [lsort [dict keys $offence_count]] {
+            lassign $key kind layer
+            lappend kinds [format "%s %s on %s (%.2f um)" [dict get $offence_count $key] \
+                [expr {$kind eq "dip" ? "dips" : "runs past pin access"}] $layer [fc::um [dict get $offence_length $key]]]
+        }
+        set line "     rule_clock_layers segments: [join $kinds {; }]"
+        puts $line
+        lappend report_lines $line
+    }
 }
 
 # RULE 3: PADDING
