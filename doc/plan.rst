@@ -805,6 +805,16 @@ router still lays some signal guides on M6 and M7 (run 17: 94 mm on M6 and
 which reads the range from the database, stopped on the first of them
 (DRT-0155), so it gets M2 to M7 back for signals before it starts.
 
+The rule is not met by these means (run 19: 68 of 354 trunk nets off M6 and
+M7 beyond pin access). The detailed router takes the guides as a preference
+and has no layer bound for a single net: it steps M6 tracks on M5, and where
+a trunk guide lies under the M6 supply pair (0.672 um tall every 5.4 um,
+against routing cells of 0.57 um) it leaves the guide for M4. The lift above
+does not look at the straps. Scratch trials with the trunk routed alone
+(runs/run_19_clean_signoff.rst) point to the next step: guides widened by
+one routing cell, M2 to M5 obstructed outside the pin windows during that
+route, and its wires held while the rest is routed.
+
 The builder drives the levels above the leaves with BUFx8 and BUFx12 whatever
 their load, and the ladder can only slow a leaf down or bring it to BUFx16f.
 Run 15's AES round units 0 and 1 had level-1 BUFx8 buffers with 11 to 16

@@ -190,6 +190,17 @@ plus macros over the core.
      - 0
      - 0 router, 0 deck markers
      - 47.6%
+   * - 19
+     - clean make signoff of d030475 (run 18's views committed), one
+       command: SIGNOFF PASS, 28 passed; every own check passes except rule
+       2 (pending); the same block as run 18
+     - 60,523 placed
+     - +9.8
+     - 0
+     - +6.8 func FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.6%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -201,7 +212,8 @@ Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 (run 9, with the sign-off excerpts) run_10_out_of_memory.rst (run 10), run_11_trunk_guides.rst (run 11),
 run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
-(runs 16 and 17) and run_18_eco_slew_clock.rst (run 18).
+(runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
+run_19_clean_signoff.rst (run 19, with scratch trials on rule 2).
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um

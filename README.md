@@ -10,44 +10,32 @@ states and exchange contexts. The chip's 256-bit receive DMA bus passes through
 two register stages. The block is one flat level on ASAP7 at 1.0 GHz, with 13
 SRAM macros and about 56,000 placed cells.
 
-![Routed block, run 18: M2 (grey) to M7 (violet) drawn from the bottom up, with the supply straps over them; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
+![Routed block, run 19: M2 (grey) to M7 (violet) drawn from the bottom up, with the supply straps over them; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
 
-The picture is the final GDS of run 18 (clean clone of e09ea7a), drawn by
-scripts/gds_image.py (`make layout-picture`).
+The picture is the final GDS of run 19 (clean clone of d030475), drawn by
+scripts/gds_image.py (`make layout-picture`); it is byte-equal to run 18's.
 
 ## Status
 
-The sign-off command passes on run 18's block (SIGNOFF PASS, on the second
-sign-off run below), and the project's own checks pass except rule 2 of the
-manufacturability rules, so the block is **not closed**: rule 2 is open, and
-the one-command run itself ended on the stale views.
-
-Run 18 is `make signoff THREADS=8 FLOW_THREADS=8` from a clean checkout of
-e09ea7a with an empty build folder, one command from synthesis to the
-sign-off and the own checks. Its sign-off verdict was
-
-    SIGNOFF FAIL fc_tx_crypt (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
-
-and every other check passed. rebuilt failed only because views/ still held
-run 17's timing models: the committed views can only come from a block that
-exists. Run 18's views were then committed (6dd9a6f, the abstract unchanged,
-the two timing models rewritten), and scripts/signoff.sh was run again on
-run 18's block from a clone of 6dd9a6f, with its own build folder that reads
-run 18's flow results (not a new `make signoff`):
+Run 19 is `make signoff THREADS=8 FLOW_THREADS=8` from a clean checkout of
+d030475 with an empty build folder, one command from synthesis to the
+sign-off and the own checks (13,261 s). Its sign-off verdict:
 
     SIGNOFF PASS fc_tx_crypt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-A rebuild at 6dd9a6f is expected to give the same block and views, since run
-18 repeated run 17's placement and detailed route exactly (same code, same
-thread count), but it was not run.
-
 Of the project's own checks, utilization, core-clock skew (68.5 ps at SS,
-56.1 ps at FF), rules 1 and 3, the SLVT share, four-state, scan shift, the
-integration check and the bad-input cases pass. Rule 2 fails (68 of 354
-non-leaf core_clk nets leave M6 and M7 beyond pin access) and is listed in
-signoff/pending. runs/run_18_eco_slew_clock.rst gives the causes, the trials
-and the figures. Figures that rest on the SRAM views are estimates, since
-those views are typical only.
+56.1 ps at FF), rules 1 and 3 of the manufacturability rules, the SLVT share,
+four-state, scan shift, the integration check and every bad-input case pass.
+**Rule 2 fails**: 68 of 354 non-leaf core_clk nets leave M6 and M7 beyond pin
+access. Three attempts in runs (11, 13 and 17) have missed it; it stays in
+signoff/pending with its best figure and what limits it (below and in
+runs/run_19_clean_signoff.rst). The block is signed off by the sign-off
+command with that one own rule open. Figures that rest on the SRAM views are
+estimates, since those views are typical only.
+
+Run 19 repeated run 18's flow and block: the same detailed-route and ECO
+figures, views equal to the committed ones (rebuilt passes), runs/signoff.csv
+unchanged by its `--record`.
 
 RTL freeze came with run 9 at 9cce983. One change followed, with its reason
 from a report: the rtl check of run 9 found 35 registers without a partner,
@@ -56,35 +44,35 @@ ccfafcf stores no such bits. The outline is a die of 265.248 x 166.320 um
 (44,116 um2) around a core of 263.088 x 164.160 um, locked in
 signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 
-| Target | Limit | Measured, run 18 | Source |
+| Target | Limit | Measured, run 19 | Source |
 |---|---|---|---|
-| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 18 |
-| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 18 |
-| Setup slack, extracted, 5% OCV, func at SS | 0 ps | +9.8 ps (rxdma_in_data[9] into stage 1) | slack, run 18 |
-| Hold slack, func and shift | 0 ps | +6.8 ps at FF, +12.7 ps at SS | slack, run 18 |
-| Port-register skew (sign-off) | 50 ps | 30.9 ps SS, 28.5 ps TT, 30.0 ps FF | clocks, run 18 |
-| Clock-pin slew at TT (sign-off) | 60 ps | 47.9 ps, 0 of 8,013 pins over | clocks, run 18 |
-| Slew at SS (sign-off) | 320 ps | 302.9 ps, 0 pins over (a bus pin of stage 2) | electrical, run 18 |
-| DRC (the kit's deck, sampled windows) | clean | 0 judged markers | drc, run 18 |
-| Core-clock skew over flops and macro pins | 80 ps | 68.5 ps SS, 56.1 ps FF (sign-off's SPEF) | scripts/check_skew.tcl, run 18 |
-| Static IR drop | 2% per rail | 0.85% VDD, 1.25% VSS (8.7 mV) | ir, run 18 |
-| Power, sustained workload at TT | none | 116.2 mW | power, run 18 |
-| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 18 |
-| Clock non-leaf nets on M6 and M7 | 0 violations | 68 of 354 nets | scripts/check_rules.tcl, run 18 |
-| One site of padding beside cells of five or more signal pins | 0 violations | 0 of 12,855 cells | scripts/check_rules.tcl, run 18 |
-| Utilization at synthesis / final | 46% / *own* at most 70% | 45.7% / 47.6% | scripts/check_utilization.tcl, run 18 |
-| SLVT share of standard cells | 25% | 0.75% | scripts/check_vt.tcl, run 18 |
-| Die area | 44,110 to 44,122 um2 | 44,116 um2 | goals, run 18 |
-| Routing, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics | clean | pass | run 18 |
-| Mutants, coverage | 85% of all, 70% of control; 90% lines and branches | pass (28 of 30, 93.3%; 20 of 20; 99.4% lines, 98.3% branches) | run 18 |
+| Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 19 |
+| Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 19 |
+| Setup slack, extracted, 5% OCV, func at SS | 0 ps | +9.8 ps (rxdma_in_data[9] into stage 1) | slack, run 19 |
+| Hold slack, func and shift | 0 ps | +6.8 ps at FF, +12.7 ps at SS | slack, run 19 |
+| Port-register skew (sign-off) | 50 ps | 30.9 ps SS, 28.5 ps TT, 30.0 ps FF | clocks, run 19 |
+| Clock-pin slew at TT (sign-off) | 60 ps | 47.9 ps, 0 of 8,013 pins over | clocks, run 19 |
+| Slew at SS (sign-off) | 320 ps | 302.9 ps, 0 pins over (a bus pin of stage 2) | electrical, run 19 |
+| DRC (the kit's deck, sampled windows) | clean | 0 judged markers | drc, run 19 |
+| Core-clock skew over flops and macro pins | 80 ps | 68.5 ps SS, 56.1 ps FF (sign-off's SPEF) | scripts/check_skew.tcl, run 19 |
+| Static IR drop | 2% per rail | 0.85% VDD, 1.25% VSS (8.7 mV) | ir, run 19 |
+| Power, sustained workload at TT | none | 116.2 mW | power, run 19 |
+| Every fifth M7 track empty | 0 violations | 0 (829 tracks) | scripts/check_rules.tcl, run 19 |
+| Clock non-leaf nets on M6 and M7 | 0 violations | **68 of 354 nets (open)** | scripts/check_rules.tcl, run 19 |
+| One site of padding beside cells of five or more signal pins | 0 violations | 0 of 12,855 cells | scripts/check_rules.tcl, run 19 |
+| Utilization at synthesis / final | 46% / *own* at most 70% | 45.7% / 47.6% | scripts/check_utilization.tcl, run 19 |
+| SLVT share of standard cells | 25% | 0.75% | scripts/check_vt.tcl, run 19 |
+| Die area | 44,110 to 44,122 um2 | 44,116 um2 | goals, run 19 |
+| Routing, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics | clean | pass | run 19 |
+| Mutants, coverage | 85% of all, 70% of control; 90% lines and branches | pass (28 of 30, 93.3%; 20 of 20; 99.4% lines, 98.3% branches) | run 19 |
 
 Limits marked *own* are the project's and not the specification's.
 
 ## Release 1.0
 
 Release 1.0 is the block of run 13, handed off **not signed off**; the
-blocks of runs 15, 17 and 18 have not had a release run. Its views were the
-abstract and timing models committed in b1630b7 (views/ now holds run 18's)
+blocks of runs 15, 17, 18 and 19 have not had a release run. Its views were the
+abstract and timing models committed in b1630b7 (views/ now holds run 18's, equal to run 19's)
 and the netlists,
 SPEF and mode constraints that `make views` writes from the final database. `signoff run --release` on run 13's block gave:
 
@@ -101,33 +89,30 @@ the supplies, the clocks and the figures that the top level must allow for.
 
 ## Closed and open
 
-Closed in run 18 (runs/run_18_eco_slew_clock.rst), all in the ECO round on
-the extracted block:
-
-- Slew at SS: 23 pins over, worst 334.6 ps, to 0 pins, worst 302.9 ps. Every
-  pin over 305 ps has its driver stepped up (the same cell in LVT, then larger
-  LVT sizes): 22 drivers, among them 18 bus inverters and the stage-1
-  scan-enable buffer.
-- Port-register skew at SS: 53.7 ps to 30.9 ps. The stage-1 leaves hang 70 um
-  below their level-4 buffer; that buffer and the farthest leaf go to SLVT
-  (same layout, no wire moves).
-- Core-clock skew at SS: 98.7 ps to 68.5 ps (FF 65.7 to 56.1 ps). 21 clock
-  buffers change flavour one at a time at the farther extreme.
-- The round reads the flow's SDC again on the extracted parasitics, so the port
-  budgets count from the routed mean; setup repair keeps 8 ps. Setup +9.8 ps,
-  hold +6.8 ps at FF.
+Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS (run 19).
+The slew, port-register skew and core-clock skew steps of the ECO round that
+brought it there are in runs/run_18_eco_slew_clock.rst.
 
 Open, with its row in signoff/pending:
 
-- Rule 2 on 68 of 354 trunk nets, mostly jogs of 0.13 to 0.26 um on M1 to M5
-  just past pin access, and one net (clknet_1_0__leaf_core_clk) with 54.5 um
-  on M1 to M5. Not changed in run 18, whose changes are after detailed routing.
+- Rule 2 on 68 of 354 trunk nets: 153 dips (158.5 um of M3 to M5 wire that
+  leaves M6 and M7 and comes back, most of them steps of one or two M6 tracks
+  made on M5) and 71 runs past pin access (102.3 um); clknet_1_0__leaf_core_clk
+  alone has 54.5 um. What limits it: the detailed router takes the guides as a
+  preference, with no layer bound of its own for a net; where a trunk guide
+  lies under the M6 supply pair (0.672 um tall every 5.4 um, routing cells of
+  0.57 um) it leaves the guide for M4. In scratch trials the trunk was routed
+  alone, with no other signal net (runs/run_19_clean_signoff.rst; counted on
+  the 111 nets that the check sees as non-leaf there): 173.8 um of lower wire
+  with the run's guides, 42.8 um with the guides widened by one routing cell,
+  7.5 um with M2 to M5 also obstructed outside 1.0 um pin windows. Holding
+  such a route through the main and the ECO detailed routes is not built.
 
 Seen and left as they are:
 
 - The ECO round's first detailed route stops on DRT-1231 at the SE pin of a
-  flop it did not touch (u_payload_pack.half_data[0], in runs 15, 17 and 18);
-  the retry that clears that net's wires routes clean. The cause is not
+  flop it did not touch (u_payload_pack.half_data[0], in runs 15, 17, 18 and
+  19); the retry that clears that net's wires routes clean. The cause is not
   settled.
 - The stage-1 leaves still hang on a mid-die level-4 buffer; the round's swaps
   compensate on the built tree rather than moving that buffer.
