@@ -48,6 +48,8 @@ figure of run 18's second sign-off stands for run 19: setup +9.8 ps at SS
 port-register skew 30.9 / 28.5 / 30.0 ps at SS / TT / FF in func (the
 report's summary figure, 39.1 ps, is shift mode at SS, limit 0.5 ns), clock-pin slew 47.9 ps at TT, IR drop 1.25% (8.7 mV), power
 116.2 mW. check_skew.tcl on sign-off's SPEF: 68.5 ps at SS, 56.1 ps at FF.
+runs/paths_run19.txt holds the worst setup and hold paths of func mode at SS
+and FF from this sign-off run's reports.
 
 Rule 2 stays open (runs/rules_run19.txt)::
 
