@@ -110,6 +110,9 @@ each detailed route on 4 threads beside run 19.
   clean after four passes (679 violations after the first); 20 of 111 nets,
   dips 6.91 um (22 on M5), runs 0.59 um. What is left are M5 track steps
   inside pin windows, of the net's own pins or of another trunk net's.
+- D'. As D with windows of 0.3 um: the route did not converge (12 violations
+  after the fifth pass, 11 after the 22nd, shorts and spacing on M4 and M5
+  at the window edges); stopped.
 - E. As C, with the signal layer range set to M6 and M7 for the trunk-alone
   route, with and without -via_access_layer M6: the router found no path from
   the pins (DRT-0255 on about 100 nets), since it stacks no vias through
