@@ -63,3 +63,4 @@ layout-picture:
 -include scripts/checks.mk
 -include scripts/rules.mk
 -include scripts/views.mk
+-include scripts/pictures.mk

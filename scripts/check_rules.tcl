@@ -374,7 +374,12 @@ proc lower_length {net} {
     set segments {}
     foreach edge $edges {
         lassign $edge from to length layer
-        if {[lindex $from 0] in $upper_layers || [lindex $to 0] in $upper_layers} continue
+        if {[lindex $from 0] in $upper_layers || [lindex $to 0] in $upper_layers} {
+            if {$layer ne "via"} {
+                segment_line $net $from $to ok 0
+            }
+            continue
+        }
         dict lappend neighbours $from [list $to $length $layer]
         dict lappend neighbours $to [list $from $length $layer]
         if {$layer ne "via"} {
@@ -433,6 +438,7 @@ proc lower_length {net} {
                 [expr {([dict exists $::offence_length "$kind [lindex $from 0]"] ?
                         [dict get $::offence_length "$kind [lindex $from 0]"] : 0) + $over}]
         }
+        segment_line $net $from $to [expr {$over > 0 ? $kind : "ok"}] $over
     }
     return $excess
 }
@@ -443,6 +449,23 @@ proc pin_boxes_cached {net} {
         set pin_cache([$net getName]) [pin_boxes $net]
     }
     return $pin_cache([$net getName])
+}
+
+# SEGMENT FILE
+# With FC_SEGMENTS set, every wire segment of the trunk nets also goes to that file for the trunk
+# picture, one a line: net, layer, x1 y1 x2 y2 in um, the rule's verdict (ok, dip or run) and the
+# length in um beyond pin access. Vias are left out.
+set segment_file ""
+if {[info exists ::env(FC_SEGMENTS)] && $::env(FC_SEGMENTS) ne ""} {
+    set segment_file [open $::env(FC_SEGMENTS) w]
+}
+
+proc segment_line {net from to flag over} {
+    if {$::segment_file eq ""} return
+    lassign $from layer x1 y1
+    lassign $to - x2 y2
+    puts $::segment_file [format "%s %s %.3f %.3f %.3f %.3f %s %.3f" [$net getName] $layer \
+        [fc::um $x1] [fc::um $y1] [fc::um $x2] [fc::um $y2] $flag [fc::um $over]]
 }
 
 set layer_hits {}
@@ -458,6 +481,9 @@ foreach net [dict values $trunk] {
     if {$excess > 0} {
         lappend layer_hits [format "%s %.2f um on M1 to M5" [$net getName] [fc::um $excess]]
     }
+}
+if {$segment_file ne ""} {
+    close $segment_file
 }
 
 if {![dict size $trunk]} {

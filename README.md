@@ -121,8 +121,9 @@ Seen and left as they are:
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang),
-Verilator, Icarus Verilog, KLayout, and rumur (Debian package, for `make
-model` only).
+Verilator, Icarus Verilog, KLayout, rumur (Debian package, for `make
+model` only) and the DejaVu Sans font (Debian fonts-dejavu-core, for the
+hand-off pictures only).
 
 The test command is
 
@@ -144,6 +145,7 @@ Other targets:
 | `make place-timing`, `make place-check`, `make check-floorplan` | Placed timing by unit, placed-design checks, floorplan and scan check |
 | `make cts`, `make grt`, `make route` | Clock tree, global and detailed routing |
 | `make layout-picture` | Picture of the final GDS (scripts/gds_image.py, KLayout) |
+| `make floorplan-picture`, `make trunk-picture` | Floorplan picture and core_clk trunk picture of the final database (scripts/floorplan_image.py, scripts/trunk_image.py; the trunk picture marks rule 2's segments from check_rules.tcl with FC_SEGMENTS) |
 | `make eco`, `make final` | ECO round on the routed block (flow/eco.tcl), then fill, GDS and the final database |
 | `make signoff` | From a clean checkout: the flow to GDS, `signoff run` on every check (recorded in runs/signoff.csv), and the own checks below with their bad inputs (scripts/signoff.sh) |
 | `make four-state`, `make scan-shift` | Four-state reset check (Icarus) on the RTL, shift through all 16 chains of the placed netlist |
