@@ -1,0 +1,65 @@
+Release 1.0: the release run on run 19's block
+===============================================
+
+Release 1.0 is the block that run 19 built with one ``make signoff`` from a
+clean checkout of d030475 (runs/run_19_clean_signoff.rst). The release run
+read a clean checkout of 93e709e, whose flow inputs equal d030475's, beside
+run 19's build folder, so that the block, its GDS and its views are run 19's.
+
+The release run
+---------------
+
+``signoff run signoff/fc_tx_crypt.toml --release -j 6``, 2,304 s::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  crossings    5 of 5 items passed, 208 s
+    PASS  lvs          7 of 7 items passed, 273 s
+    PASS  electrical   13 of 13 items passed, 284 s
+    PASS  parasitics   3 of 3 items passed, 287 s
+    PASS  slack        36 of 36 items passed, 289 s
+    PASS  corners      11 of 11 items passed, 289 s
+    PASS  power        4 of 4 items passed, 717 s
+    PASS  bench        16 of 16 items passed, 726 s
+    PASS  macros       15 of 15 items passed, 840 s
+    PASS  ir           2 of 2 items passed, 971 s
+    PASS  coverage     3 of 3 items passed, 1191 s
+    PASS  routing      6 of 6 items passed, 1385 s
+    PASS  gatesim      24 of 24 items passed, 1628 s
+    PASS  constrained  19 of 19 items passed, 2095 s
+    PASS  clocks       16 of 16 items passed, 2095 s
+    PASS  exceptions   3 of 3 items passed, 2095 s
+    PASS  sdc          21 of 21 items passed, 2096 s
+    PASS  rtl          7 of 7 items passed, 2119 s
+    PASS  drc          3 of 3 items passed, 2235 s
+    PASS  mutants      2 of 2 items passed, 2296 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_frame_cycles=544 bench_tag_latency=12 synth_cells=56152 die_area_um2=44116 core_area_um2=43189 cell_area_um2=8755.1 wire_length_um=6.3189e+05 power_mw=116.2 period_ns=1 setup_slack_ns=0.009828 hold_slack_ns=0.006818 timed_endpoints=35998 exceptions=23 excepted_endpoints=2174 max_delays_ns=11.5
+    SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The checkout of the release run had no locked limits beside it, so lock was
+not applicable there. ``signoff lock`` in the project's own checkout
+printed ``LOCK PASS`` (0 of 1 locked files missing or changed). Its notes
+are those of run 19's sign-off: the SRAM paths, their power and the IR drop
+are estimates on typical-only views, 586 of 26,740 equivalence compare points
+rest on 20,000 random cycles, and two mutants survive (28 of 30).
+
+DRC over more of the die
+------------------------
+
+The kit has no sign-off deck, so the drc check runs the flow's KLayout deck
+on a draw of 92 of the die's 459 windows of 10 um, weighted towards those
+with more signal wire. We ran the drc check alone with other seeds on the
+same GDS (``--only drc --seed N``, each with its own output folder) and
+counted the windows judged from the cut GDS files that each run left.

@@ -30,7 +30,8 @@ four-state, scan shift, the integration check and every bad-input case pass.
 access. Three attempts in runs (11, 13 and 17) have missed it; it stays in
 signoff/pending with its best figure and what limits it (below and in
 runs/run_19_clean_signoff.rst). The block is signed off by the sign-off
-command with that one own rule open. Figures that rest on the SRAM views are
+command with that one own rule open, and it is release 1.0 (below): the
+release run on it gave SIGNOFF PASS with 29 checks passed. Figures that rest on the SRAM views are
 estimates, since those views are typical only.
 
 Run 19 repeated run 18's flow and block: the same detailed-route and ECO
@@ -44,7 +45,7 @@ ccfafcf stores no such bits. The outline is a die of 265.248 x 166.320 um
 (44,116 um2) around a core of 263.088 x 164.160 um, locked in
 signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 
-| Target | Limit | Measured, run 19 | Source |
+| Target | Limit | Measured, run 19 (d030475) | Source |
 |---|---|---|---|
 | Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | bench, run 19 |
 | Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | bench, run 19 |
@@ -70,22 +71,33 @@ Limits marked *own* are the project's and not the specification's.
 
 ## Release 1.0
 
-Release 1.0 is the block of run 13, handed off **not signed off**; the
-blocks of runs 15, 17, 18 and 19 have not had a release run. Its views were the
-abstract and timing models committed in b1630b7 (views/ now holds run 18's, equal to run 19's)
-and the netlists,
-SPEF and mode constraints that `make views` writes from the final database. `signoff run --release` on run 13's block gave:
+Release 1.0 is the block of run 19, signed off. Its release commit is
+d030475, from which one `make signoff` of a clean checkout built it. The commits after d030475 change
+records, documents, pictures and an optional output of check_rules.tcl, but
+no input of the flow, so a clean `make signoff` of any of them builds the same
+block. `signoff run signoff/fc_tx_crypt.toml --release` on that block (a
+clean checkout of 93e709e beside run 19's build folder) gave:
 
-    SIGNOFF FAIL fc_tx_crypt (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record
+    SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-A release allows nothing open, so the pending rows count as failures. The
-record check differs from runs/signoff.csv only because the release read
-c8efdeb's shift constraints (24 exceptions against 22, hold -2.5 ps against
--68.1 ps); run 13 recorded the file with the constraints of ced1f76.
+record passed 17 of 17 figures against runs/signoff.csv. lock was not
+applicable there, since that checkout has no locked limits beside it, and
+`signoff lock` passed in the project's own checkout. The release bars allow
+nothing open, and the pending list holds only rule 2, which is the project's
+own check. runs/release_1_0.rst has the check list and the DRC runs with
+other seeds. The views in views/ are the ones the run wrote (rebuilt passes),
+and doc/integration.rst gives the pin table, the supplies, the clocks and the
+figures that the top level must allow for. Its last section lists what is
+open at hand-off.
 
-Every open item is listed below and in signoff/pending with its best figure
-and cause. The integration notes (doc/integration.rst) give the pin table,
-the supplies, the clocks and the figures that the top level must allow for.
+![Floorplan of release 1.0 (run 19's final database, scripts/floorplan_image.py): macros by instance name, the rxdma band with its two stage regions, cells coloured by unit, pins by edge](runs/floorplan.png)
+
+![core_clk trunk of release 1.0 (scripts/trunk_image.py, with the segments of check_rules.tcl): wires by layer over the M6 supply straps, rule 2's dips and runs past pin access boxed](runs/clock_trunk.png)
+
+Release 1.0 supersedes the candidate of run 13, which was handed off not
+signed off and failed its release run with `SIGNOFF FAIL fc_tx_crypt (not
+signed off): 24 passed; failed: ir, slack, clocks, electrical, record`. Its
+views were committed in b1630b7.
 
 ## Closed and open
 
