@@ -644,6 +644,15 @@ of power and the IR drop that follows from it are estimates. The block's
 worst hold path in run 19 (+6.8 ps at FF) ends at an address pin of u_hpow,
 so that figure is an estimate too.
 
+**DRC coverage.** The kit has no sign-off deck, and the sign-off's drc check
+runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
+10 um, weighted towards signal wire. Eight draws (the release run's and seven
+other seeds) judged 249 windows with 0 markers beyond the rules that stock
+blocks break. The other 210, over the SRAMs, in the rxdma band between its
+stages, in the channels between the key RAMs and in the empty north-east
+corner, were not judged (runs/release_1_0.rst has the map). They are left to
+the chip's own DRC of the block's GDS.
+
 **ECO round.** The ECO round's first detailed route stops on DRT-1231 (no
 access point) at the SE pin of u_payload_pack.half_data[0], a scan flop that
 the round does not touch. The flow then clears that net's wires and routes

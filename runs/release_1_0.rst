@@ -63,3 +63,97 @@ on a draw of 92 of the die's 459 windows of 10 um, weighted towards those
 with more signal wire. We ran the drc check alone with other seeds on the
 same GDS (``--only drc --seed N``, each with its own output folder) and
 counted the windows judged from the cut GDS files that each run left.
+
+Every run judged 0 markers. The markers in the rules that stock blocks break
+too (not judged) were 58,707 to 65,752 a run, in 15 to 17 rules, all of them
+GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.4-5,
+M1.S.6, M4.S.3 to S.5, M5.S.5, V0.S.1, V1.S.4 and the AUX.2 via rules of V2,
+V4, V5 and V7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Run
+     - Seconds
+     - Judged markers
+     - New windows
+     - Windows judged in all
+   * - sign-off of run 19 (default draw; the release run drew the same 92)
+     - 1,515
+     - 0
+     - 92
+     - 92
+   * - seed 1
+     - 1,878
+     - 0
+     - 54
+     - 146
+   * - seed 2
+     - 1,918
+     - 0
+     - 34
+     - 180
+   * - seed 3
+     - 1,773
+     - 0
+     - 19
+     - 199
+   * - seed 4
+     - 1,754
+     - 0
+     - 16
+     - 215
+   * - seed 5
+     - 2,091
+     - 0
+     - 16
+     - 231
+   * - seed 6
+     - 1,640
+     - 0
+     - 11
+     - 242
+   * - seed 7
+     - 1,876
+     - 0
+     - 7
+     - 249
+
+scripts/drc_windows.py placed each run's windows on the die's grid of 27 x 17
+windows (it fails on an output folder without window files). The map of the
+249 windows judged, north at the top (``#`` judged)::
+
+    ...#.....####..............
+    ...#...###.....#.##........
+    ..##.#.###....#.###........
+    ..##..######..#######.#..#.
+    .####..###....##########...
+    ..########.....#########.#.
+    ..#########.#..###########.
+    .#.########...############.
+    .#....#.###.#.#...#.#####..
+    .###..#####.####....####.##
+    ###......##.####....####...
+    ###..#...#...###.#...##.#..
+    ###..#..########....#####..
+    ####.#..###.####.....###.#.
+    ####....##..####.....###...
+    ####....########..#..###...
+    .##.#...#######.##...###...
+
+The die is not covered. The draw favours windows with more signal wire, and
+the windows new to each run fell from 54 to 7, so covering the remaining 210
+would take many more runs than a session holds. The windows not judged are
+the ones with little signal wire: over the SRAMs (the column at the west
+edge, u_astate, the four key RAMs, u_hpow and the six FIFO banks), in the
+rxdma band between its two stages, in the empty channels between the key
+RAMs, and in the north-east corner, which holds no cells. What lies there
+is the supply grid, the macro grid over the SRAMs and the rxdma bus, whose
+kinds of shape also stand in judged windows, but no window over the middle
+of an SRAM was judged.
+
+The flow's own DRC (the same deck over the whole GDS in one KLayout run, as
+the flow's drc target runs it) was tried as well and stopped after 70
+minutes, at line 186 of the deck's 561 (the active-width rules on 18 million
+flat polygons); it gave no result.

@@ -101,7 +101,8 @@ views were committed in b1630b7.
 
 ## Closed and open
 
-Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS (run 19).
+Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS (run 19),
+and the release run on that block gives SIGNOFF PASS (release 1.0).
 The slew, port-register skew and core-clock skew steps of the ECO round that
 brought it there are in runs/run_18_eco_slew_clock.rst.
 
@@ -119,6 +120,11 @@ Open, with its row in signoff/pending:
   with the run's guides, 42.8 um with the guides widened by one routing cell,
   7.5 um with M2 to M5 also obstructed outside 1.0 um pin windows. Holding
   such a route through the main and the ECO detailed routes is not built.
+
+Not covered: the sign-off's drc check judges a weighted draw of 92 of the
+die's 459 windows. Eight draws judged 249 with 0 markers; the other 210, where
+there is little signal wire (over the SRAMs, the rxdma band between its stages,
+the empty north-east corner), were not judged (runs/release_1_0.rst).
 
 Seen and left as they are:
 
