@@ -157,3 +157,30 @@ The flow's own DRC (the same deck over the whole GDS in one KLayout run, as
 the flow's drc target runs it) was tried as well and stopped after 70
 minutes, at line 186 of the deck's 561 (the active-width rules on 18 million
 flat polygons); it gave no result.
+
+Pictures
+--------
+
+runs/floorplan.png and runs/clock_trunk.png are drawn from run 19's final
+database by scripts/floorplan_image.py and scripts/trunk_image.py
+(``make floorplan-picture trunk-picture``). The floorplan's unit colours come
+from cell names where synthesis kept them (8,423 of 60,523 cells) and
+otherwise from the unit that most of a cell's neighbours on signal nets of up
+to 16 pins belong to, so they are an estimate; 1,495 cells, most of them the
+clock tree, have none. The trunk picture boxes the segments that
+check_rules.tcl flags (with FC_SEGMENTS set it writes every trunk segment and
+its verdict; its output is otherwise unchanged). Its totals match the rule's
+line: 153 dips, 158.5 um, and 71 runs past pin access, 102.3 um.
+
+The floorplan shows that the two 16 um channels between u_key0 and u_key1
+and between u_key2 and u_key3 hold no rows: with the 2 um macro halos they
+are 12 um wide, under the 14 um shortest row piece, so tapcell.tcl removes
+them, and the round-unit logic stands beside the pairs instead.
+
+What was not done
+-----------------
+
+- The DRC of the 210 windows not judged, above.
+- Rule 2 stays open (signoff/pending, runs/run_19_clean_signoff.rst).
+- The release run read run 19's block; no new ``make signoff`` was run for the
+  commits after d030475, which change no input of the flow.
