@@ -2,16 +2,80 @@
 # Shared by eco.tcl (first attempt, in the repair session) and eco_retry.tcl (each further
 # attempt, in a fresh session from the database written before the first one).
 #
-# The router can stop with DRT-1231 on a pin of an untouched cell beside a new one (run 13:
-# u_rxdma_pipe.out_data[194] SE, 13 minutes in). The nets of the pins it names are written to
-# 5_4_eco_clear.txt and the attempt fails; the next one starts from 5_4_eco_grt.odb in a new
-# session, clears the wires of every net listed so far and routes again. Run 13 routed again
-# in the same session after the stop and was left with 308 violations, so no attempt follows
-# another in one session.
+# The router can stop with DRT-1231 on a pin of an untouched cell (run 13:
+# u_rxdma_pipe.out_data[194] SE; runs 15 to 19: u_payload_pack.half_data[0] SE). The nets of
+# the pins it names are written to 5_4_eco_clear.txt and the attempt fails; the next one starts
+# from 5_4_eco_grt.odb in a new session, clears the wires of every net listed so far and routes
+# again. Run 13 routed again in the same session after the stop and was left with 308
+# violations, so no attempt follows another in one session.
+
+# SPLIT WIRES ON PINS
+# The main route leaves a wire in two pieces where it crossed a boundary of its first pass's
+# workers (every 7 gcells), the second piece starting with no extension. The round's first pass
+# uses the same workers and takes such a joint on a pin's shape as a connection to that pin, so
+# a worker that holds none of the pin's access points stops with DRT-1231 (runs 15 to 19: the
+# joint at x 63.840 um on half_data[0] SE, whose access points end at 63.837 um). The wires of
+# such nets are cleared before the route, and their guides route them again.
+proc fc::eco_split_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set worker_x {}
+    set worker_y {}
+    for {set i 7} {$i < [llength $xs]} {incr i 7} { dict set worker_x [lindex $xs $i] 1 }
+    for {set i 7} {$i < [llength $ys]} {incr i 7} { dict set worker_y [lindex $ys $i] 1 }
+
+    set nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set ends {}
+        set starts {}
+        $decoder begin [$net getWire]
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+                dict set ends [list $x $y [$decoder getLayer]] 1
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y extension
+                if {$extension == 0 && ([dict exists $worker_x $x] || [dict exists $worker_y $y])} {
+                    lappend starts [list $x $y [$decoder getLayer]]
+                }
+            }
+        }
+        # A joint is where one piece ends and the next starts; an access point that happens
+        # to lie on the boundary has only the start
+        set joints [lmap start $starts {expr {[dict exists $ends $start] ? $start : [continue]}}]
+        if {![llength $joints]} continue
+        foreach iterm [$net getITerms] {
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                foreach joint $joints {
+                    lassign $joint x y joint_layer
+                    if {$layer eq $joint_layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+                        && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                        dict set nets [$net getName] [list $net $pin $x $y]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
 
 proc fc::eco_route {} {
     set block [ord::get_db_block]
     set log_file $::env(FC_ECO_LOG)
+    set split [fc::eco_split_pin_nets]
+    dict for {name entry} $split {
+        lassign $entry net pin x y
+        odb::dbWire_destroy [$net getWire]
+        puts [format "eco: net %s split on pin %s at (%.3f %.3f), wires cleared" $name $pin \
+            [fc::um $x] [fc::um $y]]
+    }
+    puts "eco: [dict size $split] nets split on a pin at a worker boundary"
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
         # A route that leaves any violation fails the round instead of writing its database
         set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

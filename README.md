@@ -72,10 +72,12 @@ Limits marked *own* are the project's and not the specification's.
 ## Release 1.0
 
 Release 1.0 is the block of run 19, signed off. Its release commit is
-d030475, from which one `make signoff` of a clean checkout built it. The commits after d030475 change
-records, documents, pictures and an optional output of check_rules.tcl, but
-no input of the flow, so a clean `make signoff` of any of them builds the same
-block. `signoff run signoff/fc_tx_crypt.toml --release` on that block (a
+d030475, from which one `make signoff` of a clean checkout built it. The commits after d030475 up
+to 533678e change records, documents, pictures and an optional output of
+check_rules.tcl, but no input of the flow. The commit after them changes the
+ECO round's route (the DRT-1231 stop, below); on a copy of run 19's round it
+routed clean at the first attempt and wrote a database byte-equal to run 19's,
+but no `make signoff` has run with it yet. `signoff run signoff/fc_tx_crypt.toml --release` on that block (a
 clean checkout of 93e709e beside run 19's build folder) gave:
 
     SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
@@ -128,10 +130,18 @@ the empty north-east corner), were not judged (runs/release_1_0.rst).
 
 Seen and left as they are:
 
-- The ECO round's first detailed route stops on DRT-1231 at the SE pin of a
+- The ECO round's first detailed route stopped on DRT-1231 at the SE pin of a
   flop it did not touch (u_payload_pack.half_data[0], in runs 15, 17, 18 and
-  19); the retry that clears that net's wires routes clean. The cause is not
-  settled.
+  19), and the retry that clears that net's wires routed clean. The cause: the
+  main route left net8402 in two pieces joined on that pin, at a boundary of
+  its first pass's workers (x = 63.840 um), and the round's first pass took
+  the joint as the pin's connection in the worker beyond it, which holds none
+  of the pin's access points (the last at 63.837 um). flow/eco_route.tcl now
+  clears the wires of every net cut on its own pin at such a boundary before
+  the route (run 19: net8402 alone; run 15 also net11076 on a stage-1 SE
+  pin). On a copy of run 19's round that route was clean after six passes
+  (421, 73, 36, 3, 3, 0 violations, 66 minutes on 4 threads); the retry stays
+  as a guard. Not yet in a run.
 - The stage-1 leaves still hang on a mid-die level-4 buffer; the round's swaps
   compensate on the built tree rather than moving that buffer.
 
