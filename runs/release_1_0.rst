@@ -119,31 +119,41 @@ V4, V5 and V7.
      - 0
      - 7
      - 249
+   * - seed 8
+     - 1,380
+     - 0
+     - 8
+     - 257
+   * - seed 9
+     - 1,332
+     - 0
+     - 7
+     - 264
 
 scripts/drc_windows.py placed each run's windows on the die's grid of 27 x 17
 windows (it fails on an output folder without window files). The map of the
-249 windows judged, north at the top (``#`` judged)::
+264 windows judged, north at the top (``#`` judged)::
 
-    ...#.....####..............
-    ...#...###.....#.##........
-    ..##.#.###....#.###........
-    ..##..######..#######.#..#.
+    ...#...#.####............#.
+    ...#...###.....####........
+    ..##.#.###....#.###.#......
+    ..##..######.########.#..#.
     .####..###....##########...
     ..########.....#########.#.
     ..#########.#..###########.
     .#.########...############.
-    .#....#.###.#.#...#.#####..
+    .#.#..#.###.#.#...#.#####.#
     .###..#####.####....####.##
-    ###......##.####....####...
-    ###..#...#...###.#...##.#..
-    ###..#..########....#####..
-    ####.#..###.####.....###.#.
+    ####....###.####....####...
+    ###..#..##...###.#...##.#..
+    ###..##.########....#####..
+    ####.#..########.....#####.
     ####....##..####.....###...
-    ####....########..#..###...
+    #####...########..#..###..#
     .##.#...#######.##...###...
 
 The die is not covered. The draw favours windows with more signal wire, and
-the windows new to each run fell from 54 to 7, so covering the remaining 210
+the windows new to each run fell from 54 to 7 or 8, so covering the remaining 195
 would take many more runs than a session holds. The windows not judged are
 the ones with little signal wire: over the SRAMs (the column at the west
 edge, u_astate, the four key RAMs, u_hpow and the six FIFO banks), in the
@@ -180,7 +190,7 @@ them, and the round-unit logic stands beside the pairs instead.
 What was not done
 -----------------
 
-- The DRC of the 210 windows not judged, above.
+- The DRC of the 195 windows not judged, above.
 - Rule 2 stays open (signoff/pending, runs/run_19_clean_signoff.rst).
 - The release run read run 19's block; no new ``make signoff`` was run for the
   commits after d030475, which change no input of the flow.

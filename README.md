@@ -124,7 +124,7 @@ Open, with its row in signoff/pending:
   such a route through the main and the ECO detailed routes is not built.
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
-die's 459 windows. Eight draws judged 249 with 0 markers; the other 210, where
+die's 459 windows. Ten draws judged 264 with 0 markers; the other 195, where
 there is little signal wire (over the SRAMs, the rxdma band between its stages,
 the empty north-east corner), were not judged (runs/release_1_0.rst).
 
