@@ -810,10 +810,54 @@ M7 beyond pin access). The detailed router takes the guides as a preference
 and has no layer bound for a single net: it steps M6 tracks on M5, and where
 a trunk guide lies under the M6 supply pair (0.672 um tall every 5.4 um,
 against routing cells of 0.57 um) it leaves the guide for M4. The lift above
-does not look at the straps. Scratch trials with the trunk routed alone
-(runs/run_19_clean_signoff.rst) point to the next step: guides widened by
-one routing cell, M2 to M5 obstructed outside the pin windows during that
-route, and its wires held while the rest is routed.
+does not look at the straps. The next attempt routes the trunk first and
+holds it (below). That plan is judged in scratch trials and is not yet in the
+flow.
+
+Trunk route
+~~~~~~~~~~~
+
+Rule 2 is to hold by construction: the trunk is routed before every other
+signal net, on M6 and M7 alone outside small windows round its pins, and its
+wires are held through the main and the ECO round's detailed routes. The
+netlist, placement and tree stay as they are up to global routing.
+
+- The trunk is the set of non-leaf core_clk nets as check_rules.tcl finds
+  them: traced from core_clk through every cell with a combinational arc from
+  the loaded pin to a loaded output. The same tracing on run 19's
+  global-routed block gives the same 354 nets as on its final block, since
+  the later steps add no clock cell.
+- Every trunk guide on M6 is widened by one routing cell above and below, and
+  every one on M7 by one cell left and right, so that a guide under the M6
+  supply pair has a free row beside it.
+- M2 to M5 are obstructed over the die during the trunk route, except in a
+  window round each trunk pin: 0.4 um on M2 and M3, 0.8 um along and 0.15 um
+  across on M4, 0.5 um across and 0.8 um along on M5. Every window lies
+  within pin access (the via stack plus 2.0 um along the wire), and a track
+  step outside a window can only be made on M7. With 0.3 um across on M5 the
+  route could not clear the M5 supply pairs beside some pins.
+- A step that a net makes inside a window, its own or another trunk net's,
+  still counts against it when no pin of its own reaches the step along the
+  lower layers. Such nets are routed again with the step's place obstructed
+  and the passing nets held, and the stage stops unless rule 2, as the check
+  measures it, is 0 on every trunk net.
+- The detailed router routes the trunk alone, in a session of its own on a
+  copy of the global-routed block from which every other signal net and every
+  cell far from a window is removed, to keep its pin-access step short. The
+  wires are then written into the full block through the database's wire
+  encoder with the wire type FIXED. The router takes a net whose wire is
+  FIXED as fixed: it keeps the wire, rips it up in no pass and writes it back
+  unchanged, so the main route and the ECO round's route go round the trunk.
+  Special wires were not chosen, since extraction and LVS would no longer see
+  them as the net's own wire, and restoring wires after the route would leave
+  the other nets routed through the trunk's tracks. FIXED wires are ordinary
+  wires of a signal net for extraction and the sign-off's checks.
+- A script compares every trunk wire, shape by shape, before and after each
+  later route, and stops the flow on any change.
+
+Scratch trials on run 19's global-routed block (runs/run_20_trunk_trials.rst)
+judge the method before a run: the trunk route alone, its transfer into the
+full block, and the main detailed route around it.
 
 The builder drives the levels above the leaves with BUFx8 and BUFx12 whatever
 their load, and the ladder can only slow a leaf down or bring it to BUFx16f.

@@ -201,6 +201,17 @@ plus macros over the core.
      - 0
      - 0 router, 0 deck markers
      - 47.6%
+   * - 20
+     - trials on run 19's global route: the trunk routed first and held as
+       FIXED wires through the main detailed route; rule 2 at 26 of 354
+       (11 after a second trunk pass); not a flow run
+     - run 19's
+     - 
+     - 
+     - 
+     - run 19's
+     - 0 router
+     - 
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -213,7 +224,9 @@ Records: run_01_first_placement.rst (runs 1 to 3), run_04_timing_fixes.rst
 run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
 (runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
-run_19_clean_signoff.rst (run 19, with scratch trials on rule 2).
+run_19_clean_signoff.rst (run 19, with scratch trials on rule 2) and
+run_20_trunk_trials.rst (run 20). release_1_0.rst records the release run on
+run 19's block.
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um

@@ -120,8 +120,13 @@ Open, with its row in signoff/pending:
   alone, with no other signal net (runs/run_19_clean_signoff.rst; counted on
   the 111 nets that the check sees as non-leaf there): 173.8 um of lower wire
   with the run's guides, 42.8 um with the guides widened by one routing cell,
-  7.5 um with M2 to M5 also obstructed outside 1.0 um pin windows. Holding
-  such a route through the main and the ECO detailed routes is not built.
+  7.5 um with M2 to M5 also obstructed outside 1.0 um pin windows. The trials
+  of run 20 (runs/run_20_trunk_trials.rst, on run 19's global route, not a
+  flow run) hold such a trunk as FIXED wires: the main detailed route
+  converged round it (29,981 to 0 in eight passes) and left every trunk wire
+  byte-identical, with rule 2 at 26 of 354 nets (9.99 um, M5 steps inside pin
+  windows), and a second trunk pass took that to 11 nets (5.55 um). The plan
+  is in doc/plan.rst (Trunk route); it is not yet in the flow.
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
 die's 459 windows. Ten draws judged 264 with 0 markers; the other 195, where
