@@ -853,7 +853,12 @@ netlist, placement and tree stay as they are up to global routing.
   the other nets routed through the trunk's tracks. FIXED wires are ordinary
   wires of a signal net for extraction and the sign-off's checks.
 - A script compares every trunk wire, shape by shape, before and after each
-  later route, and stops the flow on any change.
+  later route, and stops the flow on any change. The router's near-marker
+  passes (iteration 23 and on) rip up nets near a marker without checking
+  whether they are fixed, so a route that reaches them also stops the flow.
+- The ECO round clears the wires of every net whose cell it moves. It leaves
+  the trunk's cells in place, so that no trunk net is routed again there as
+  an ordinary net.
 
 Scratch trials on run 19's global-routed block (runs/run_20_trunk_trials.rst)
 judge the method before a run: the trunk route alone, its transfer into the
