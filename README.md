@@ -72,13 +72,14 @@ Limits marked *own* are the project's and not the specification's.
 ## Release 1.0
 
 Release 1.0 is the block of run 19, signed off. Its release commit is
-d030475, from which one `make signoff` of a clean checkout built it. The commits after d030475 up
-to 533678e change records, documents, pictures and an optional output of
-check_rules.tcl, but no input of the flow. The commit after them changes the
-ECO round's route (the DRT-1231 stop, below); on a copy of run 19's round it
-routed clean at the first attempt and wrote a database byte-equal to run 19's,
-but no `make signoff` has run with it yet. `signoff run signoff/fc_tx_crypt.toml --release` on that block (a
-clean checkout of 93e709e beside run 19's build folder) gave:
+d030475, from which one `make signoff` of a clean checkout built it. The
+commits after d030475 up to 533678e change records, documents, pictures and
+an optional output of check_rules.tcl, but no input of the flow. a9dc1e7
+then changes the ECO round's route (the DRT-1231 stop, below); on a copy of
+run 19's round it routed clean at the first attempt and wrote a database
+byte-equal to run 19's, but no `make signoff` has run with it yet.
+`signoff run signoff/fc_tx_crypt.toml --release` on run 19's block (a clean
+checkout of 93e709e beside run 19's build folder) gave:
 
     SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
@@ -133,7 +134,7 @@ die's 459 windows. Ten draws judged 264 with 0 markers; the other 195, where
 there is little signal wire (over the SRAMs, the rxdma band between its stages,
 the empty north-east corner), were not judged (runs/release_1_0.rst).
 
-Seen and left as they are:
+Changed in the flow after release 1.0, not yet in a run:
 
 - The ECO round's first detailed route stopped on DRT-1231 at the SE pin of a
   flop it did not touch (u_payload_pack.half_data[0], in runs 15, 17, 18 and
@@ -146,9 +147,16 @@ Seen and left as they are:
   the route (run 19: net8402 alone; run 15 also net11076 on a stage-1 SE
   pin). On a copy of run 19's round that route was clean after six passes
   (421, 73, 36, 3, 3, 0 violations, 66 minutes on 4 threads); the retry stays
-  as a guard. Not yet in a run.
+  as a guard.
+
+Seen and left as they are:
+
 - The stage-1 leaves still hang on a mid-die level-4 buffer; the round's swaps
   compensate on the built tree rather than moving that buffer.
+- The 16 um channels between u_key0 and u_key1 and between u_key2 and u_key3
+  hold no rows, since with the 2 um macro halos they are under the 14 um
+  shortest row piece (runs/floorplan.png); the round-unit logic stands beside
+  the pairs.
 
 ## Using it
 
