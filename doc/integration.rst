@@ -657,4 +657,6 @@ the chip's own DRC of the block's GDS.
 access point) at the SE pin of u_payload_pack.half_data[0], a scan flop that
 the round does not touch. The flow then clears that net's wires and routes
 again in a new session, which ends clean. The block is the result of that
-second attempt. Runs 15 to 19 did the same.
+second attempt. Runs 15 to 19 did the same. The cause, a wire that the main
+route left in two pieces joined on that pin, has since been cleared before
+the round's route in the flow, but no released block has been built that way.
