@@ -646,9 +646,9 @@ so that figure is an estimate too.
 
 **DRC coverage.** The kit has no sign-off deck, and the sign-off's drc check
 runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
-10 um, weighted towards signal wire. Ten draws (the release run's and nine
-other seeds) judged 264 windows with 0 markers beyond the rules that stock
-blocks break. The other 195, over the SRAMs, in the rxdma band between its
+10 um, weighted towards signal wire. Fourteen draws (the release run's and 13
+other seeds) judged 293 windows with 0 markers beyond the rules that stock
+blocks break. The other 166, over the SRAMs, in the rxdma band between its
 stages, in the channels between the key RAMs and in the empty north-east
 corner, were not judged (runs/release_1_0.rst has the map). They are left to
 the chip's own DRC of the block's GDS.

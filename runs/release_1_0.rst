@@ -65,7 +65,7 @@ same GDS (``--only drc --seed N``, each with its own output folder) and
 counted the windows judged from the cut GDS files that each run left.
 
 Every run judged 0 markers. The markers in the rules that stock blocks break
-too (not judged) were 58,707 to 65,752 a run, in 15 to 17 rules, all of them
+too (not judged) were 58,193 to 65,752 a run, in 15 to 17 rules, all of them
 GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.4-5,
 M1.S.6, M4.S.3 to S.5, M5.S.5, V0.S.1, V1.S.4 and the AUX.2 via rules of V2,
 V4, V5 and V7.
@@ -129,31 +129,51 @@ V4, V5 and V7.
      - 0
      - 7
      - 264
+   * - seed 10
+     - 1,310
+     - 0
+     - 9
+     - 273
+   * - seed 11
+     - 1,222
+     - 0
+     - 10
+     - 283
+   * - seed 12
+     - 1,408
+     - 0
+     - 7
+     - 290
+   * - seed 13
+     - 1,506
+     - 0
+     - 3
+     - 293
 
 scripts/drc_windows.py placed each run's windows on the die's grid of 27 x 17
 windows (it fails on an output folder without window files). The map of the
-264 windows judged, north at the top (``#`` judged)::
+293 windows judged, north at the top (``#`` judged)::
 
-    ...#...#.####............#.
-    ...#...###.....####........
-    ..##.#.###....#.###.#......
+    ...#..##.####............#.
+    ..##...####..#.####........
+    .###.#.###....#####.#......
     ..##..######.########.#..#.
-    .####..###....##########...
-    ..########.....#########.#.
-    ..#########.#..###########.
-    .#.########...############.
-    .#.#..#.###.#.#...#.#####.#
+    .####..####..###########...
+    ..#########.#..#########.#.
+    #.#########.#.############.
+    .##########...############.
+    .#.#.##.###.###...#.#####.#
     .###..#####.####....####.##
-    ####....###.####....####...
-    ###..#..##...###.#...##.#..
-    ###..##.########....#####..
-    ####.#..########.....#####.
-    ####....##..####.....###...
-    #####...########..#..###..#
-    .##.#...#######.##...###...
+    ####..#.###.####....####...
+    ###..##.##.#.###.#...####..
+    ####.##.########....#####.#
+    ######..########....######.
+    ####.#..###.####.....###...
+    ######..########..#.####..#
+    ###.#...##########...###...
 
 The die is not covered. The draw favours windows with more signal wire, and
-the windows new to each run fell from 54 to 7 or 8, so covering the remaining 195
+the windows new to each run fell from 54 to between 3 and 10, so covering the remaining 166
 would take many more runs than a session holds. The windows not judged are
 the ones with little signal wire: over the SRAMs (the column at the west
 edge, u_astate, the four key RAMs, u_hpow and the six FIFO banks), in the
@@ -190,7 +210,7 @@ them, and the round-unit logic stands beside the pairs instead.
 What was not done
 -----------------
 
-- The DRC of the 195 windows not judged, above.
+- The DRC of the 166 windows not judged, above.
 - Rule 2 stays open (signoff/pending, runs/run_19_clean_signoff.rst).
 - The release run read run 19's block; no new ``make signoff`` was run for the
   commits after d030475, which change no input of the flow.

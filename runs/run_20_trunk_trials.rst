@@ -96,19 +96,32 @@ routes the 26 again with the T2 windows: 162, 13, 10 and 0 violations,
 26:53, 14.5 GB, the 328 held nets byte-identical. Rule 2 in the full block:
 11 of 354 nets, 16 dips and 1 run past pin access, 5.55 um in all. An
 obstruction on the exact segment mostly moves the step to the next M5 track
-of the same window. The T3 trunk has not been through the main route.
+of the same window.
+
+T4: runs/run_20/window_block.py keeps the 343 passing nets of T3 as FIXED,
+clears the 11 that do not, and obstructs on M5 and M4 the whole window of
+every other trunk pin that an offending segment lies in (53 rectangles),
+leaving the windows of the 11 nets open. The pass routed clean (68, 16, 0;
+28:13, 14.4 GB) and left the 343 held nets byte-identical. Rule 2 in the
+full block: 6 of 354 nets, 7 dips on M5, 3.39 um. Five of the dips are
+steps through a net's own pin window (M6 down to M5 beside the pin's via
+stack and up to another M6 track), most of them beside an M5 or M6 supply
+strap, which other nets' windows cannot reach; two moved into another
+buffer's window. Neither the T3 nor the T4 trunk has been through the main
+route. window_block.py reads the per-segment list of the copy of the check
+that T3 used, not yet the FC_SEGMENTS file.
 
 What this decides
 -----------------
 
 - Holding the trunk works: the main route converges round FIXED trunk wires
   and leaves them unchanged, and the trunk's lower-layer wire halves.
-- Rule 2 is not yet at 0 by this method. What is left are M6 track steps
-  made on M5 inside pin windows, most of them another trunk net's window.
-  Two ways remain untried: windows sized to what each pin needs (tall on M5
-  only under the M6 supply pair, wide only under an M5 pair), and obstructing
-  a dipping net's whole window area, rather than the segment, before it is
-  routed again.
+- Rule 2 is not yet at 0 by this method: 26, 11 and 6 nets after one, two
+  and three trunk passes (9.99, 5.55 and 3.39 um). What is left are M6 track
+  steps made on M5 inside a net's own pin window, beside supply straps. The
+  way not yet tried is a window cut to what each pin needs: on M5 only the
+  via stack's column, wider only where an M5 strap pair forces the stack
+  aside, and on M6 a single track beside the pin.
 - The trunk pass costs about 30 minutes on 6 threads, most of it the first
   pass, which sweeps the whole die.
 - Two hazards from the router's source, to be guarded in the flow: its
@@ -129,5 +142,5 @@ extra obstructions), transfer.py, retarget.py (which now reads
 check_rules.tcl's FC_SEGMENTS file; T3 read the same segments from a copy of
 the check with a per-segment list, and on T2's block the script as committed
 writes the same 34 obstructions and the same list of kept nets), compare.py and its bad input alter.py,
-wirelength.py, post_check.tcl, def_check.tcl and main_route.sh. They are not
-part of the flow.
+wirelength.py, post_check.tcl, def_check.tcl, main_route.sh and
+window_block.py. They are not part of the flow.

@@ -204,7 +204,7 @@ plus macros over the core.
    * - 20
      - trials on run 19's global route: the trunk routed first and held as
        FIXED wires through the main detailed route; rule 2 at 26 of 354
-       (11 after a second trunk pass); not a flow run
+       (11 and 6 after two more trunk passes); not a flow run
      - run 19's
      - 
      - 

@@ -126,11 +126,12 @@ Open, with its row in signoff/pending:
   flow run) hold such a trunk as FIXED wires: the main detailed route
   converged round it (29,981 to 0 in eight passes) and left every trunk wire
   byte-identical, with rule 2 at 26 of 354 nets (9.99 um, M5 steps inside pin
-  windows), and a second trunk pass took that to 11 nets (5.55 um). The plan
+  windows), and two more trunk passes took that to 11 and then 6 nets
+  (3.39 um, M5 steps inside the nets' own pin windows). The plan
   is in doc/plan.rst (Trunk route); it is not yet in the flow.
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
-die's 459 windows. Ten draws judged 264 with 0 markers; the other 195, where
+die's 459 windows. Fourteen draws judged 293 with 0 markers; the other 166, where
 there is little signal wire (over the SRAMs, the rxdma band between its stages,
 the empty north-east corner), were not judged (runs/release_1_0.rst).
 
