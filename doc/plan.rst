@@ -820,49 +820,72 @@ Trunk route
 Rule 2 is to hold by construction: the trunk is routed before every other
 signal net, on M6 and M7 alone outside small windows round its pins, and its
 wires are held through the main and the ECO round's detailed routes. The
-netlist, placement and tree stay as they are up to global routing.
+netlist, placement and tree stay as they are up to global routing. The trunk
+stage (flow/trunk.sh, ``make trunk``) stands between global and detailed
+routing:
 
 - The trunk is the set of non-leaf core_clk nets as check_rules.tcl finds
   them: traced from core_clk through every cell with a combinational arc from
-  the loaded pin to a loaded output. The same tracing on run 19's
-  global-routed block gives the same 354 nets as on its final block, since
-  the later steps add no clock cell.
+  the loaded pin to a loaded output. The stage takes the list from the check
+  itself (FC_TRUNK_LIST), on the global-routed block; on run 19's blocks the
+  tracing gives the same 354 nets after global routing as on the final block,
+  since the later steps add no clock cell.
 - Every trunk guide on M6 is widened by one routing cell above and below, and
   every one on M7 by one cell left and right, so that a guide under the M6
   supply pair has a free row beside it.
 - M2 to M5 are obstructed over the die during the trunk route, except in a
   window round each trunk pin: 0.4 um on M2 and M3, 0.8 um along and 0.15 um
-  across on M4, 0.5 um across and 0.8 um along on M5. Every window lies
-  within pin access (the via stack plus 2.0 um along the wire), and a track
-  step outside a window can only be made on M7. With 0.3 um across on M5 the
-  route could not clear the M5 supply pairs beside some pins.
-- A step that a net makes inside a window, its own or another trunk net's,
-  still counts against it when no pin of its own reaches the step along the
-  lower layers. Such nets are routed again with the step's place obstructed
-  and the passing nets held, and the stage stops unless rule 2, as the check
-  measures it, is 0 on every trunk net.
+  across on M4, and on M5 a single track, 0.8 um beyond the pin up and down.
+  That track is the M5 track nearest the pin's centre, within 0.6 um, whose
+  wire keeps 0.1 um from every M5 supply strap and which no other pin's
+  column of overlapping height holds within two tracks; the window is 80 nm
+  wide, so a wire on the next track would overlap the obstruction. Every
+  window lies within pin access (the via stack plus 2.0 um along the wire). A
+  track step outside a window can then only be made on M7, and one on M5 only
+  on the pin's own column, where the pin's via stack joins it. Run 20's trials
+  with M5 windows 0.5 um across left 26, 11 and 6 nets after one, two and
+  three passes, nearly all with M6 track steps made on a neighbouring M5
+  track of a window; with 0.3 um the route could not clear the M5 supply
+  pairs beside some pins.
 - The detailed router routes the trunk alone, in a session of its own on a
   copy of the global-routed block from which every other signal net and every
-  cell far from a window is removed, to keep its pin-access step short. The
-  wires are then written into the full block through the database's wire
-  encoder with the wire type FIXED. The router takes a net whose wire is
-  FIXED as fixed: it keeps the wire, rips it up in no pass and writes it back
-  unchanged, so the main route and the ECO round's route go round the trunk.
-  Special wires were not chosen, since extraction and LVS would no longer see
-  them as the net's own wire, and restoring wires after the route would leave
-  the other nets routed through the trunk's tracks. FIXED wires are ordinary
-  wires of a signal net for extraction and the sign-off's checks.
-- A script compares every trunk wire, shape by shape, before and after each
-  later route, and stops the flow on any change. The router's near-marker
-  passes (iteration 23 and on) rip up nets near a marker without checking
-  whether they are fixed, so a route that reaches them also stops the flow.
-- The ECO round clears the wires of every net whose cell it moves. It leaves
-  the trunk's cells in place, so that no trunk net is routed again there as
-  an ordinary net.
+  cell more than 0.5 um from a window is removed. The wires are then written
+  into the full block through the database's wire encoder with the wire type
+  FIXED, and check_rules.tcl measures rule 2 on that block.
+- A net that still leaves M6 and M7 beyond pin access (a step inside another
+  trunk net's window, or a piece of its own column that its via stack does
+  not join) is routed again in a further pass: every other pin window that
+  its offending segment lies in is obstructed, or, in its own window only,
+  the segment itself outside its pin's M4 window. The passing nets are held
+  as FIXED wires, and only those within 5 um of a rerouted net's guides stay
+  in the copy, which keeps a pass short. Up to three passes; the stage then
+  writes its block whatever rule 2 reads, and sign-off's rule check judges it.
+- The router takes a net whose wire is FIXED as fixed: it keeps the wire,
+  rips it up in no pass and writes it back unchanged, so the main route and
+  the ECO round's route go round the trunk. Special wires were not chosen,
+  since extraction and LVS would no longer see them as the net's own wire,
+  and restoring wires after the route would leave the other nets routed
+  through the trunk's tracks. FIXED wires are ordinary wires of a signal net
+  for extraction and the sign-off's checks.
+- flow/trunk_compare.py compares every trunk wire, shape by shape, against
+  the trunk stage's block after the main route, after the ECO round and on
+  the final block, and stops the flow on any change (``trunk-held-*``; its
+  bad input moves one M6 end by one track). The router's near-marker passes
+  (iteration 23 and on) rip up nets near a marker without checking whether
+  they are fixed, so a route log that reaches them also stops the flow.
+- The ECO round clears the wires of every net whose cell it moves or resizes.
+  It changes trunk buffers only in flavour, in place, and a round that would
+  clear a trunk net's wire, or a retry that lists one, fails instead; the
+  round's split-wire clearing leaves trunk nets as they are.
+- Rule 2's measure joins a via that lands inside a segment to that segment.
+  Up to release 1.0 the check joined wire only at segment ends, so a track
+  step that passes over a pin's via stack counted as a dip although the
+  stack joins it; on run 19's final block that was 7 of the 68 nets it
+  reported (61 with the join).
 
 Scratch trials on run 19's global-routed block (runs/run_20_trunk_trials.rst)
-judge the method before a run: the trunk route alone, its transfer into the
-full block, and the main detailed route around it.
+judged the method before it went into the flow: the trunk route alone, its
+transfer into the full block, and the main detailed route around it.
 
 The builder drives the levels above the leaves with BUFx8 and BUFx12 whatever
 their load, and the ladder can only slow a leaf down or bring it to BUFx16f.

@@ -12,6 +12,8 @@ export SYNTH_HDL_FRONTEND = slang
 # The flow's own SDC leaves scan_en and test_mode free. Sign-off reads constraints/ by mode.
 export SDC_FILE          = $(FC_FLOW)/fc_tx_crypt.sdc
 export FC_FUNC_SDC       = $(FC_ROOT)/constraints/func.sdc
+# The trunk nets that the trunk stage routed and holds as FIXED wires (flow/trunk.sh)
+export FC_TRUNK_NETS     = $(WORK_HOME)/trunk/trunk_nets.txt
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # MACROS

@@ -479,6 +479,12 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps
             }
         }
     }
+    set trunk [fc::trunk_nets]
+    dict for {name net} $touched {
+        if {[dict exists $trunk $name]} {
+            error "eco: trunk net $name would lose its FIXED wire (a cell on it moved or changed size)"
+        }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -10,10 +10,14 @@ set handle [open $::env(RESULTS_DIR)/5_4_eco_clear.txt]
 set names [lsort -unique [split [string trim [read $handle]] \n]]
 close $handle
 set cleared 0
+set trunk [fc::trunk_nets]
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         utl::error FLW 913 "eco_retry: net $name not found"
+    }
+    if {[dict exists $trunk $name]} {
+        utl::error FLW 914 "eco_retry: trunk net $name would lose its FIXED wire"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

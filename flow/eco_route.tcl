@@ -9,6 +9,23 @@
 # again. Run 13 routed again in the same session after the stop and was left with 308
 # violations, so no attempt follows another in one session.
 
+# TRUNK NETS
+# The trunk stage's nets (flow/trunk.sh) carry FIXED wires that the round must leave as they
+# are: their wires are never cleared here, and a round that would have to clear one fails.
+proc fc::trunk_nets {} {
+    set path $::env(FC_TRUNK_NETS)
+    if {![file readable $path]} {
+        error "eco: no trunk net list $path"
+    }
+    set handle [open $path]
+    set names {}
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set names $name 1
+    }
+    close $handle
+    return $names
+}
+
 # SPLIT WIRES ON PINS
 # The main route leaves a wire in two pieces where it crossed a boundary of its first pass's
 # workers (every 7 gcells), the second piece starting with no extension. The round's first pass
@@ -69,8 +86,15 @@ proc fc::eco_route {} {
     set block [ord::get_db_block]
     set log_file $::env(FC_ECO_LOG)
     set split [fc::eco_split_pin_nets]
+    set trunk [fc::trunk_nets]
     dict for {name entry} $split {
         lassign $entry net pin x y
+        if {[dict exists $trunk $name]} {
+            puts [format "eco: trunk net %s split on pin %s at (%.3f %.3f), held as it is" $name $pin \
+                [fc::um $x] [fc::um $y]]
+            dict unset split $name
+            continue
+        }
         odb::dbWire_destroy [$net getWire]
         puts [format "eco: net %s split on pin %s at (%.3f %.3f), wires cleared" $name $pin \
             [fc::um $x] [fc::um $y]]

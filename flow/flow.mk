@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
 	$(if $(FC_VERILOG_FILES),'FC_VERILOG_FILES=$(FC_VERILOG_FILES)')
 
-.PHONY: synth floorplan place cts grt route place-check place-timing check-floorplan check-floorplan-test flow-ci flow-clean
+.PHONY: synth floorplan place cts grt trunk route trunk-held-test place-check place-timing check-floorplan check-floorplan-test flow-ci flow-clean
 
 synth:
 	$(ORFS) synth
@@ -34,8 +34,54 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
+# TRUNK ROUTE
+# The core_clk trunk routed alone after global routing and written into 5_1_grt.odb as FIXED
+# wires, which the detailed route and the ECO round's route keep (flow/trunk.sh; doc/plan.rst,
+# "Trunk route"). TRUNK_THREADS may differ from FLOW_THREADS; a pass repeats exactly only at
+# the same count.
+TRUNK_WORK    := $(FLOW_WORK)/trunk
+TRUNK_THREADS ?= $(FLOW_THREADS)
+
+trunk: grt
+	FLOW_HOME=$(FLOW_HOME) bash flow/trunk.sh $(FLOW_RESULTS) $(FLOW_LOGS) $(TRUNK_WORK) $(TRUNK_THREADS)
+
+route: trunk
 	$(ORFS) route
+	$(MAKE) --no-print-directory trunk-held-5_2_route
+
+# TRUNK HELD
+# The trunk wires of a later database against those written by the trunk stage, shape by shape
+# (flow/trunk_compare.py), and no route of the stage behind it reached the router's near-marker
+# passes (iteration 23 on), which rip up wires near a marker without regard to FIXED.
+TRUNK_ROUTE_LOGS_5_2_route = $(FLOW_LOGS)/5_2_route.log
+TRUNK_ROUTE_LOGS_5_route   = $(wildcard $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_retry*.log)
+TRUNK_ROUTE_LOGS_6_final   =
+
+trunk-held-%:
+	@mkdir -p $(TRUNK_WORK)
+	@for log in $(TRUNK_ROUTE_LOGS_$*); do \
+		[ -f $$log ] || { echo "trunk-held: no log $$log"; exit 1; }; \
+		if grep -qE 'Start (2[3-9]|[3-9][0-9])(st|nd|rd|th) [a-z ]*iteration' $$log; then \
+			echo "trunk-held: $$log reached the near-marker passes (iteration 23 on)"; exit 1; \
+		fi; \
+	done
+	FC_TRUNK=$(TRUNK_WORK)/trunk_nets.txt FC_PAIR="$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/$*.odb" \
+		openroad -no_init -no_splash -exit -python flow/trunk_compare.py 2>&1 | tee $(TRUNK_WORK)/held_$*.log; \
+		exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a copy of the final block with one trunk wire's M6 end moved
+trunk-held-test:
+	@mkdir -p $(TRUNK_WORK)/tests
+	FC_DESIGN=$(FLOW_RESULTS)/6_final.odb FC_TRUNK=$(TRUNK_WORK)/trunk_nets.txt FC_OUTPUT=$(TRUNK_WORK)/tests/moved_trunk_wire.odb \
+		openroad -no_init -no_splash -exit -python tests/cases/trunk_moved_wire/make_input.py \
+		> $(TRUNK_WORK)/tests/moved_trunk_wire.make.log 2>&1
+	@FC_TRUNK=$(TRUNK_WORK)/trunk_nets.txt FC_PAIR="$(FLOW_RESULTS)/6_final.odb $(TRUNK_WORK)/tests/moved_trunk_wire.odb" \
+		openroad -no_init -no_splash -exit -python flow/trunk_compare.py > $(TRUNK_WORK)/tests/moved_trunk_wire.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "FAIL trunk_moved_wire: the comparison passed"; exit 1; fi; \
+	while IFS= read -r line; do \
+		grep -qF -- "$$line" $(TRUNK_WORK)/tests/moved_trunk_wire.log || { echo "FAIL trunk_moved_wire: no line '$$line'"; exit 1; }; \
+	done < tests/cases/trunk_moved_wire/expected.txt; \
+	echo "PASS trunk_moved_wire"
 
 # Placed database against the functional constraints, the macro rules and the supplies. In
 # shift mode OpenSTA passes no clock through a clock gate held open by SE, so the shift
@@ -91,6 +137,8 @@ eco: route
 			echo "eco: round failed, the routed block goes on without it" | tee $(ECO_DONE); \
 		fi; \
 	fi
+	$(MAKE) --no-print-directory trunk-held-5_route
 
 final: eco
 	$(ORFS) finish
+	$(MAKE) --no-print-directory trunk-held-6_final

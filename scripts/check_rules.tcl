@@ -313,6 +313,16 @@ while {[llength $queue]} {
     }
 }
 
+# With FC_TRUNK_LIST set, the trunk nets as this rule finds them go to that file, one name a
+# line, in the order found; the flow's trunk route (flow/trunk.sh) routes exactly these nets
+if {[info exists ::env(FC_TRUNK_LIST)] && $::env(FC_TRUNK_LIST) ne ""} {
+    set handle [open $::env(FC_TRUNK_LIST) w]
+    foreach name [dict keys $trunk] {
+        puts $handle $name
+    }
+    close $handle
+}
+
 # Graph of one wire: nodes are layer and point, edges are segments (with their length) and vias.
 # Pin access is the wire on M1 to M5 within pin_access of a pin, measured along the wire over the
 # lower layers (vias count no length). Lower wire farther than that from every pin is an offence,
@@ -367,9 +377,63 @@ proc pin_boxes {net} {
     return $boxes
 }
 
+# A via or a path may join a segment inside it rather than at its end (a T-junction: the router
+# lands a pin's via stack on a track step that passes over it). The wire's paths then hold no
+# common point there, so each segment is cut at every node of its own layer that lies inside it,
+# and the graph joins what the layout joins.
+proc split_at_nodes {edges} {
+    set on_x {}
+    set on_y {}
+    set seen {}
+    foreach edge $edges {
+        foreach node [lrange $edge 0 1] {
+            if {[dict exists $seen $node]} continue
+            dict set seen $node 1
+            lassign $node layer x y
+            dict lappend on_x "$layer $x" $y
+            dict lappend on_y "$layer $y" $x
+        }
+    }
+    set result {}
+    foreach edge $edges {
+        lassign $edge from to length layer
+        lassign $from from_layer x1 y1
+        lassign $to - x2 y2
+        if {$layer eq "via" || $length == 0 || ($x1 != $x2 && $y1 != $y2)} {
+            lappend result $edge
+            continue
+        }
+        # Inner points along the segment, ordered from its start
+        set inner {}
+        if {$x1 == $x2} {
+            foreach y [dict get $on_x "$from_layer $x1"] {
+                if {$y > min($y1, $y2) && $y < max($y1, $y2)} {
+                    lappend inner [list [expr {abs($y - $y1)}] [list $from_layer $x1 $y]]
+                }
+            }
+        } else {
+            foreach x [dict get $on_y "$from_layer $y1"] {
+                if {$x > min($x1, $x2) && $x < max($x1, $x2)} {
+                    lappend inner [list [expr {abs($x - $x1)}] [list $from_layer $x $y1]]
+                }
+            }
+        }
+        set previous $from
+        set walked 0
+        foreach point [lsort -integer -index 0 $inner] {
+            lassign $point distance node
+            lappend result [list $previous $node [expr {$distance - $walked}] $layer]
+            set previous $node
+            set walked $distance
+        }
+        lappend result [list $previous $to [expr {$length - $walked}] $layer]
+    }
+    return $result
+}
+
 proc lower_length {net} {
     global pin_access upper_layers
-    set edges [wire_graph [$net getWire]]
+    set edges [split_at_nodes [wire_graph [$net getWire]]]
     set neighbours {}
     set segments {}
     foreach edge $edges {

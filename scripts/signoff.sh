@@ -70,7 +70,7 @@ own scan_shift make --no-print-directory scan-shift SCAN_SHIFT_ODB="$RESULTS/6_f
 own check_integration make --no-print-directory check-integration
 
 # BAD INPUTS
-own own_checks_bad_inputs make --no-print-directory check-own-tests four-state-bad scan-shift-bad check-integration-bad \
+own own_checks_bad_inputs make --no-print-directory check-own-tests four-state-bad scan-shift-bad check-integration-bad trunk-held-test \
     SCAN_SHIFT_ODB="$RESULTS/6_final.odb"
 
 for name in signoff check_utilization check_rules check_skew check_vt four_state scan_shift check_integration own_checks_bad_inputs; do

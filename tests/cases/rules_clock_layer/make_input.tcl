@@ -1,7 +1,8 @@
-# CORE_CLK WITH TWO PIN STUBS AND A STRAY M3 SEGMENT
-# Pin access of 1 um from one flop and of 3 um from another, each up to an M6 segment, and a
-# separate 4 um M3 segment. Against the 2 um allowance the net has 1 + 4 = 5 um too much on
-# M1 to M5, besides whatever wires it already has.
+# CORE_CLK WITH TWO PIN STUBS, A STRAY M3 SEGMENT AND A STEP OVER A VIA STACK
+# Pin access of 1 um from one flop and of 3 um from another, each up to an M6 segment, a
+# separate 4 um M3 segment, and an M5 track step that a pin's via stack joins inside it.
+# Against the 2 um allowance the net has 1 + 4 = 5 um too much on M1 to M5, besides whatever
+# wires it already has.
 read_db $::env(FC_DESIGN)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -82,8 +83,28 @@ lassign [pin_point [lindex $pins 0 1]] x y
 $encoder newPath [layer M3] ROUTED
 $encoder addPoint [expr {$x + 5 * $um}] [expr {$y + 2 * $um}]
 $encoder addPoint [expr {$x + 5 * $um}] [expr {$y + 6 * $um}]
-$encoder end
 puts "stray M3 segment of 4 um on core_clk"
+
+# Track step over the second pin's via stack: a stack from the pin straight up to M5, and an
+# M6 - M5 - M6 step whose M5 segment passes over the stack's landing, 0.9 um each side of it.
+# The stack joins the step inside the segment, so the step is pin access (0.9 um each way) and
+# adds nothing; a check that joined segments only at their ends would count 1.8 um more.
+lassign [pin_point [lindex $pins 1 1]] x y
+$encoder newPath [layer M1] ROUTED
+$encoder addPoint $x $y
+foreach bottom {M1 M2 M3 M4} {
+    $encoder addTechVia [via $bottom]
+}
+set reach [expr {round(0.9 * $um)}]
+$encoder newPath [layer M6] ROUTED
+$encoder addPoint [expr {$x - $um}] [expr {$y - $reach}]
+$encoder addPoint $x [expr {$y - $reach}]
+$encoder addTechVia [via M5]
+$encoder addPoint $x [expr {$y + $reach}]
+$encoder addTechVia [via M5]
+$encoder addPoint [expr {$x + $um}] [expr {$y + $reach}]
+$encoder end
+puts "track step of 1.8 um on M5 over the via stack of [[[lindex $pins 1 1] getInst] getName]/CLK"
 
 file mkdir [file dirname $::env(FC_OUTPUT)]
 write_db $::env(FC_OUTPUT)
