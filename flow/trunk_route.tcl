@@ -56,14 +56,19 @@ if {[dict size $routed] < [dict size $trunk]} {
     set dropped 0
     dict for {name net} $trunk {
         if {[dict exists $routed $name]} continue
-        set box [$net getBBox]
+        # The held net's extent: its guides, which hold its wire, and its pins
+        set boxes [lmap guide [$net getGuides] {$guide getBox}]
+        lappend boxes [$net getTermBBox]
         set close 0
-        foreach area $areas {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-                set close 1
-                break
+        foreach box $boxes {
+            foreach area $areas {
+                lassign $area x1 y1 x2 y2
+                if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                    set close 1
+                    break
+                }
             }
+            if {$close} break
         }
         if {!$close} {
             dict unset trunk $name
