@@ -858,8 +858,20 @@ routing:
   its offending segment lies in is obstructed, or, in its own window only,
   the segment itself outside its pin's M4 window. The passing nets are held
   as FIXED wires, and only those within 5 um of a rerouted net's guides stay
-  in the copy, which keeps a pass short. Up to three passes; the stage then
-  writes its block whatever rule 2 reads, and sign-off's rule check judges it.
+  in the copy. The obstructions add up from pass to pass, so that a net
+  cannot go back to a window that an earlier pass closed to it (run 21's
+  first try of the stage: a net stepped through one window in the first
+  pass, through another in the second, and with only the second closed would
+  have been free to go back to the first). Up to four passes, each of at most
+  20 router iterations
+  (before the near-marker passes, below). The first pass must be clean or
+  the stage stops; a later pass that is not clean is set aside and the block
+  of the pass before it goes on. The stage then writes its block whatever
+  rule 2 reads, and sign-off's rule check judges it.
+- The stage keeps the global router's block as 5_1_grt_plain.odb and writes
+  the block with the trunk as 5_1_grt.odb, which the detailed route reads.
+  It is redone when the global-routed block or one of its scripts changes in
+  content (5_1_trunk.done holds the checksums).
 - The router takes a net whose wire is FIXED as fixed: it keeps the wire,
   rips it up in no pass and writes it back unchanged, so the main route and
   the ECO round's route go round the trunk. Special wires were not chosen,

@@ -18,7 +18,7 @@ RESULTS=$1
 LOGS=$2
 WORK=$3
 THREADS=$4
-PASSES=${TRUNK_PASSES:-3}
+PASSES=${TRUNK_PASSES:-4}
 WINDOWS=${TRUNK_WINDOWS:-M2 0.4 0.4 M3 0.4 0.4 M4 0.8 0.15 M5 0 0.8}
 GRT=$RESULTS/5_1_grt.odb
 PLAIN=$RESULTS/5_1_grt_plain.odb
@@ -99,7 +99,10 @@ for pass in $(seq 1 "$PASSES"); do
         break
     fi
     FC_SEGMENTS=$WORK/segments$pass.txt FC_WINDOWS=$WORK/pass1.windows FC_ONLY=$WORK/only$((pass + 1)).txt \
-        FC_EXTRA=$WORK/extra$((pass + 1)).txt python3 flow/trunk_repass.py | tee "$LOGS/5_1_trunk_repass$((pass + 1)).log"
+        FC_EXTRA=$WORK/extra$((pass + 1)).new python3 flow/trunk_repass.py | tee "$LOGS/5_1_trunk_repass$((pass + 1)).log"
+    # Obstructions add up from pass to pass, so that a net routed again cannot go back to a
+    # window that an earlier pass closed to it
+    cat ${extra:+"$extra"} "$WORK/extra$((pass + 1)).new" >"$WORK/extra$((pass + 1)).txt"
     input=$WORK/block$pass.odb
     only=$WORK/only$((pass + 1)).txt
     extra=$WORK/extra$((pass + 1)).txt
