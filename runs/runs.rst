@@ -212,6 +212,17 @@ plus macros over the core.
      - run 19's
      - 0 router
      - 
+   * - 21
+     - make grt of ceb90af, then make signoff of 21b625c: the trunk stage
+       (four passes, rule 2 at 0 of 354 on its block); cut off in the main
+       detailed route (iteration 1) when the build machine was replaced
+     - run 19's
+     - 
+     - 
+     - 
+     - run 19's
+     - 
+     - 
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -225,7 +236,7 @@ run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
 (runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
 run_19_clean_signoff.rst (run 19, with scratch trials on rule 2) and
-run_20_trunk_trials.rst (run 20). release_1_0.rst records the release run on
+run_20_trunk_trials.rst (run 20) and run_21_trunk_stage.rst (run 21). release_1_0.rst records the release run on
 run 19's block.
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
