@@ -382,6 +382,21 @@ dict for {inst_name entry} $clock_swaps {
     replace_cell [get_cells $inst_name] [lindex $entry 0]
 }
 
+# Every trunk net still has its wire, or the round stops before it routes
+proc fc::eco_trunk_wired {block trunk when} {
+    set lost {}
+    dict for {name -} $trunk {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "eco: [llength $lost] trunk nets have no wire $when, such as [lindex $lost 0]"
+    }
+    puts "eco: every trunk net has its wire $when ([dict size $trunk] nets)"
+}
+
 # REPAIR ROUND
 # Only a block that misses setup or hold, or has weak bus drivers, slew steps or clock swaps,
 # is touched. New and resized cells are placed with the others locked, the nets whose pins moved lose their wires, and the
@@ -393,13 +408,33 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
+    # A swap between flavours of one cell (the same layout) is made before the incremental global
+    # route starts: the global router marks every net of a cell swapped while it runs as changed,
+    # and the nets' wires are lost. Run 22's round swapped 26 clock buffers in flavour after the
+    # start, and the 36 trunk nets on them lost their FIXED wires (the trunk comparison after the
+    # round then failed on 34 of them). Other swaps change the cell's size and go after the start,
+    # so that their nets are routed again.
+    set flavour_swaps {}
+    set size_swaps {}
+    dict for {inst_name entry} [dict merge $slew_steps $clock_swaps $skew_swaps] {
+        lassign $entry original swapped
+        if {[regsub {_ASAP7_75t_(SL|L|R)$} $original {}] eq [regsub {_ASAP7_75t_(SL|L|R)$} $swapped {}]} {
+            dict set flavour_swaps $inst_name $swapped
+        } else {
+            dict set size_swaps $inst_name $swapped
+        }
+    }
+    dict for {inst_name swapped} $flavour_swaps {
+        [sta::sta_to_db_inst [get_cells $inst_name]] swapMaster [[ord::get_db] findMaster $swapped]
+    }
+    puts "eco: [dict size $flavour_swaps] swaps in flavour before the incremental global route, [dict size $size_swaps] in size after its start"
     global_route -start_incremental
     foreach entry $weak_drivers {
         lassign $entry inst vt
         $inst swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_$vt]
     }
-    dict for {inst_name entry} [dict merge $slew_steps $clock_swaps $skew_swaps] {
-        [sta::sta_to_db_inst [get_cells $inst_name]] swapMaster [[ord::get_db] findMaster [lindex $entry 1]]
+    dict for {inst_name swapped} $size_swaps {
+        [sta::sta_to_db_inst [get_cells $inst_name]] swapMaster [[ord::get_db] findMaster $swapped]
     }
     fc::eco_report "after the slew and clock steps"
     # A repair that stops (run 11: RSZ-0074 on a partly rebuilt global route) leaves what it
@@ -485,6 +520,7 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps
             error "eco: trunk net $name would lose its FIXED wire (a cell on it moved or changed size)"
         }
     }
+    fc::eco_trunk_wired $block $trunk "before the incremental global route ends"
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -494,6 +530,7 @@ if {$setup < 0 || $hold < 0 || [llength $weak_drivers] || [dict size $slew_steps
     # The incremental router counts the untouched wires as fixed and reports overflow that the
     # detailed router clears (run 9), so congestion is allowed here
     global_route -end_incremental -allow_congestion
+    fc::eco_trunk_wired $block $trunk "after the incremental global route"
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
     fc::eco_route
 }
