@@ -115,12 +115,15 @@ flow-clean:
 .PHONY: eco final
 
 # A round that fails leaves the routed block as it is, with a marker, and the flow goes on
-# from it (run 13)
+# from it (run 13). A round that is redone starts again from the routed block (5_3_fillcell.odb,
+# as the stock flow copies it), not from the block that an earlier round wrote over 5_route.odb.
 ECO_DONE = $(FLOW_RESULTS)/5_4_eco.done
 
 eco: route
 	@if [ ! -f $(ECO_DONE) ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(ECO_DONE) ] \
 		|| [ flow/eco.tcl -nt $(ECO_DONE) ] || [ flow/eco_route.tcl -nt $(ECO_DONE) ]; then \
+		cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb && \
+		cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc || exit 1; \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract || exit 1; \
 		rm -f $(FLOW_RESULTS)/5_4_eco_clear.txt $(FLOW_RESULTS)/5_4_eco.odb; \
 		FC_ECO_LOG=$(FLOW_LOGS)/5_4_eco.log $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
