@@ -811,8 +811,7 @@ and has no layer bound for a single net: it steps M6 tracks on M5, and where
 a trunk guide lies under the M6 supply pair (0.672 um tall every 5.4 um,
 against routing cells of 0.57 um) it leaves the guide for M4. The lift above
 does not look at the straps. The next attempt routes the trunk first and
-holds it (below). That plan is judged in scratch trials and is not yet in the
-flow.
+holds it (below), as a flow stage since run 21.
 
 Trunk route
 ~~~~~~~~~~~
@@ -888,7 +887,13 @@ routing:
 - The ECO round clears the wires of every net whose cell it moves or resizes.
   It changes trunk buffers only in flavour, in place, and a round that would
   clear a trunk net's wire, or a retry that lists one, fails instead; the
-  round's split-wire clearing leaves trunk nets as they are.
+  round's split-wire clearing leaves trunk nets as they are. A swap in
+  flavour is made before the round's incremental global route starts: that
+  router marks every net of a cell swapped while it runs as changed, and the
+  net loses its wire (run 22's first round: 26 clock buffers swapped for
+  skew, 36 trunk nets without their wires, 34 of them routed again
+  differently). The round stops if a trunk net has no wire before or after
+  its global route.
 - Rule 2's measure joins a via that lands inside a segment to that segment.
   Up to release 1.0 the check joined wire only at segment ends, so a track
   step that passes over a pin's via stack counted as a dip although the
