@@ -350,12 +350,12 @@ Static IR drop inside the block must stay within 2% of the supply on each
 rail, taken from the M9 pins, with 3 mW for each 256x128 SRAM and 2 mW for
 each other SRAM.
 
-- Measured static IR drop, run 19: 0.85% on VDD and 1.25% on VSS (8.7 mV),
-  within the 2% limit. Run 18 gave the same figures. The chip's own budget
-  adds to it.
-- Power in the sustained workload at TT, run 19: 116.2 mW, the same as run
-  18. The SRAM part of it is what their typical views and the stated 3 mW and
-  2 mW give, so the figure is an estimate.
+- Measured static IR drop, run 22: 0.83% on VDD and 1.25% on VSS (8.7 mV),
+  within the 2% limit (release 1.0, run 19: 0.85% and 1.25%). The chip's own
+  budget adds to it.
+- Power in the sustained workload at TT, run 22: 116.1 mW (run 19: 116.2 mW).
+  The SRAM part of it (85.0 mW) is what their typical views and the stated
+  3 mW and 2 mW give, so the figure is an estimate.
 
 Clocks
 ------
@@ -385,12 +385,12 @@ every input, the clock pins included, so the chip should drive each clock pin
 at least as hard. In shift mode both clocks run at 10 ns from the same pins.
 
 Insertion delay is from the clock pin to the clock pins of the registers and
-SRAMs, from the final block of run 19 with sign-off's extracted wires. The
+SRAMs, from the final block of run 22 with sign-off's extracted wires. The
 core_clk figures are scripts/check_skew.tcl's (rising edge, flops and SRAM
 pins, clock gates left out). The hclk figures come from the timing-model
-session, with the functional constraints and their 5% OCV. Run 18 gave the
-same figures, and run 19's timing models equal the committed ones. The core_clk skew meets the
-block's 80 ps target at both corners.
+session, with the functional constraints and their 5% OCV. The committed
+timing models are run 22's. The core_clk skew meets the block's 80 ps target
+at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -403,24 +403,24 @@ block's 80 ps target at both corners.
      - Skew (ps)
    * - core_clk
      - SS
-     - 275.0
-     - 343.4
-     - 68.5
+     - 274.1
+     - 343.0
+     - 68.9
    * - core_clk
      - FF
-     - 168.5
-     - 224.6
-     - 56.1
+     - 170.4
+     - 219.2
+     - 48.9
    * - hclk
      - SS
      - 160.3
-     - 219.4
-     - 59.2
+     - 218.7
+     - 58.4
    * - hclk
      - FF
      - 95.8
-     - 137.3
-     - 41.6
+     - 137.2
+     - 41.4
 
 Resets
 ------
@@ -600,63 +600,33 @@ pin and on a blocked reserved track.
 Open at hand-off
 ----------------
 
-Release 1.0 is signed off by the sign-off command, but one of the
-manufacturability rules is not met, and some figures rest on models that are
-not final. The chip owner should read this section before accepting the
-block.
+Release 1.1 is signed off by the sign-off command and meets the three
+manufacturability rules, but some figures rest on models that are not final
+and part of the die was not judged by the DRC deck. The chip owner should
+read this section before accepting the block.
 
-**Rule 2, core clock layers.** In run 19's block, 68 of the 354 non-leaf
-core_clk nets leave M6 and M7 beyond pin access (the via stack plus 2.0 um
-along the wire). scripts/check_rules.tcl finds 261 um of such wire in all.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Kind
-     - M2 (um)
-     - M3 (um)
-     - M4 (um)
-     - M5 (um)
-   * - Dips, 153 segments that leave M6 or M7 and come back
-     - 0
-     - 0.97
-     - 112.43
-     - 45.06
-   * - Runs, 71 segments that go on past pin access
-     - 7.85
-     - 1.98
-     - 78.16
-     - 14.27
-
-Most of it lies in the middle of the die, between x = 100 and 200 um and
-below y = 80 um (162 um of the 261), on the main trunk, the gated clocks of
-round units 1 and 2 and those of the key-stream buffer. One net, clknet_1_0__leaf_core_clk, has 54.5 um on
-M3 to M5 along y = 38 to 40 um, from x = 89 to 199 um. Most of the dips are
-steps of one or two M6 tracks made on M5. runs/clock_trunk.png shows the
-trunk by layer with each segment boxed. The rule comes from yield learning.
-It has no effect on function or on timing as signed off, since extraction,
-timing, slew and skew were all judged on these wires as they are.
+**Core clock layers.** Rule 2 holds on release 1.1's block by construction:
+the trunk stage of the flow routes the 354 non-leaf core_clk nets on M6 and
+M7 before every other signal net and holds them as fixed wires through every
+later route (run 22: 0 of 354 nets beyond pin access). Release 1.0's block
+missed it on 68 of the 354 nets; that block is superseded.
 
 **SRAM views.** The three SRAM macros have typical views only, which both
 corners read. Every timing figure of a path through an SRAM, the SRAMs' part
 of power and the IR drop that follows from it are estimates. The block's
-worst hold path in run 19 (+6.8 ps at FF) ends at an address pin of u_hpow,
+worst hold path in run 22 (+7.2 ps at FF) ends at an address pin of u_key3,
 so that figure is an estimate too.
 
 **DRC coverage.** The kit has no sign-off deck, and the sign-off's drc check
 runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
-10 um, weighted towards signal wire. Fourteen draws (the release run's and 13
-other seeds) judged 293 windows with 0 markers beyond the rules that stock
-blocks break. The other 166, over the SRAMs, in the rxdma band between its
-stages, in the channels between the key RAMs and in the empty north-east
-corner, were not judged (runs/release_1_0.rst has the map). They are left to
-the chip's own DRC of the block's GDS.
+10 um, weighted towards signal wire. On release 1.1's block that draw judged
+0 markers beyond the rules that stock blocks break (run 22 and the release
+run). The other draws of release 1.0 were judged on its own block. The windows not judged lie over the SRAMs, in the
+rxdma band between its stages, in the channels between the key RAMs and in
+the empty north-east corner (runs/release_1_0.rst has the map of release
+1.0's draws). They are left to the chip's own DRC of the block's GDS.
 
-**ECO round.** The ECO round's first detailed route stops on DRT-1231 (no
-access point) at the SE pin of u_payload_pack.half_data[0], a scan flop that
-the round does not touch. The flow then clears that net's wires and routes
-again in a new session, which ends clean. The block is the result of that
-second attempt. Runs 15 to 19 did the same. The cause, a wire that the main
-route left in two pieces joined on that pin, has since been cleared before
-the round's route in the flow, but no released block has been built that way.
+**ECO round.** The flow's ECO round on the routed block routed clean at its
+first attempt in run 22; the retry after a DRT-1231 stop, which every block
+of runs 15 to 19 needed, stays in the flow as a guard and prints when it is
+used.

@@ -223,6 +223,19 @@ plus macros over the core.
      - run 19's
      - 
      - 
+   * - 22
+     - clean make signoff of f6871f5 to the ECO round, whose trunk
+       comparison failed (36 trunk wires lost on flavour swaps); on from
+       the routed block at 5928836: SIGNOFF FAIL on rebuilt only; again at
+       07f2225 with its timing models committed: SIGNOFF PASS, every own
+       check passes, rule 2 at 0 of 354 (release 1.1)
+     - 60,520 placed
+     - +16.8
+     - 0
+     - +7.2 func FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.6%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -236,8 +249,9 @@ run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
 (runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
 run_19_clean_signoff.rst (run 19, with scratch trials on rule 2) and
-run_20_trunk_trials.rst (run 20) and run_21_trunk_stage.rst (run 21). release_1_0.rst records the release run on
-run 19's block.
+run_20_trunk_trials.rst (run 20), run_21_trunk_stage.rst (run 21) and run_22_trunk_release.rst (run 22).
+release_1_0.rst records the release run on run 19's block and
+release_1_1.rst the one on run 22's.
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um
