@@ -619,9 +619,9 @@ so that figure is an estimate too.
 
 **DRC coverage.** The kit has no sign-off deck, and the sign-off's drc check
 runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
-10 um, weighted towards signal wire. On release 1.1's block that draw judged
-0 markers beyond the rules that stock blocks break (run 22 and the release
-run). The other draws of release 1.0 were judged on its own block. The windows not judged lie over the SRAMs, in the
+10 um, weighted towards signal wire. On release 1.1's block that draw and the
+draws of seeds 1 and 2 judged about 175 windows with 0 markers beyond the
+rules that stock blocks break (runs/release_1_1.rst). The windows not judged lie over the SRAMs, in the
 rxdma band between its stages, in the channels between the key RAMs and in
 the empty north-east corner (runs/release_1_0.rst has the map of release
 1.0's draws). They are left to the chip's own DRC of the block's GDS.

@@ -65,6 +65,45 @@ phase, and number 21, the write clock of FIFO bank 1 inverted).
 DRC over more of the die
 ------------------------
 
-The release run judged the default draw of 92 windows, with 0 markers
-(58,425 markers lie in 16 rules that stock blocks break too and are not
-judged). No other seed has been judged on this block.
+The kit has no sign-off deck, so the drc check runs the flow's KLayout deck
+on a draw of 92 of the die's 459 windows of 10 um, weighted towards those
+with more signal wire. We ran the drc check alone with seeds 1 and 2 on the
+same GDS (``--only drc --seed N -j 3``, each with its own output folder,
+side by side and beside run 23), and counted the windows judged from the cut
+GDS files that each run left (scripts/drc_windows.py): each cut is placed in
+a 27 x 17 grid of the die by the median of its layers' bounding-box centres.
+The check's report does not give the windows' places, so the counts are
+estimates: one cell of the grid took two cuts in the release run and in seed
+1, so they may be a few low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Run
+     - Seconds
+     - Judged markers
+     - New windows
+     - Windows judged in all
+   * - release run (default draw)
+     - 1,480 for the whole run
+     - 0
+     - 91
+     - 91
+   * - seed 1
+     - 1,333
+     - 0
+     - 53
+     - 144
+   * - seed 2
+     - 1,379
+     - 0
+     - 31
+     - 175
+
+The markers in the rules that stock blocks break too (not judged) were
+58,425, 63,921 and 59,953 a run, in 16 or 17 rules. The other 11 seeds that
+release 1.0 ran (runs/release_1_0.rst) were not run on this block, so about
+280 windows, most of them where there is little signal wire (over the SRAMs,
+in the rxdma band between its stages, in the empty north-east corner), were
+not judged on it.

@@ -200,6 +200,8 @@ What was not done
 -----------------
 
 - The drc check judged its default draw of 92 windows on this block, in the
-  sign-off and in the release run; no other seed was run on it.
+  sign-off and in the release run, and with seeds 1 and 2 after it (about 175
+  windows in all, 0 markers, runs/release_1_1.rst); not with the other seeds
+  that release 1.0 ran.
 - The first start of the ECO round and its logs are kept only in this record;
   the block comes from the second start.

@@ -1,56 +1,60 @@
 #!/usr/bin/env python3
-# Usage: drc_windows.py DIE_WIDTH DIE_HEIGHT OUT_FOLDER [OUT_FOLDER ...] (signoff output folders)
-# Which 10 um windows of the die the drc check judged, over runs with several seeds. Each
-# window's cut GDS holds every shape that touches the window grown by a small margin, so the
-# bounding box of its small via cuts finds the window again.
+"""Windows judged by the signoff command's drc check, over several draws, for the run records.
+
+Each argument is the drc folder of one run of the check (--only drc --seed N, each with its own
+--out). Every cut GDS (window*.gds) is placed in a 27 x 17 grid of the die by the centre of its
+median of its layers' bounding-box centres; two cuts of one draw could fall into one cell, so a
+count may be low. A folder without cuts, or a cut without such shapes, stops the
+script with an error. Run with $PYTHON_EXE, which has the klayout module.
+
+usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]
+"""
 import glob
-import math
+import statistics
 import sys
 
-import klayout.db as kdb
+import klayout.db as db
 
-CUT_LAYERS = [21, 25, 35, 45, 55, 65, 75, 85]
-CUT_SIZE = 0.2
+DIE = (265.248, 166.32)
+GRID = (27, 17)
 
-width, height = float(sys.argv[1]), float(sys.argv[2])
-folders = sys.argv[3:]
-if not folders:
-    sys.exit("drc_windows: no output folder given")
-columns, rows = math.ceil(width / 10), math.ceil(height / 10)
-step_x, step_y = width / columns, height / rows
 
-# WINDOWS BY RUN
-judged = {}
-for folder in folders:
-    files = sorted(glob.glob(f"{folder}/drc/window*.gds"))
-    if not files:
-        sys.exit(f"drc_windows: no window GDS in {folder}/drc")
-    found = set()
-    for path in files:
-        layout = kdb.Layout()
-        layout.read(path)
-        top = layout.top_cell()
-        box = kdb.DBox()
-        for number in CUT_LAYERS:
-            index = layout.find_layer(number, 0)
-            if index is None:
-                continue
-            for shape in top.begin_shapes_rec(index).each():
-                cut = shape.shape().dbbox().transformed(shape.dtrans())
-                if cut.width() < CUT_SIZE and cut.height() < CUT_SIZE:
-                    box += cut
-        if box.empty():
-            sys.exit(f"drc_windows: no via cut in {path}")
-        centre = box.center()
-        found.add((min(columns - 1, int(centre.x / step_x)), min(rows - 1, int(centre.y / step_y))))
-    if len(found) != len(files):
-        sys.exit(f"drc_windows: {len(files)} windows in {folder} map to {len(found)} places")
-    new = found - set(judged)
-    for window in found:
-        judged.setdefault(window, folder)
-    print(f"{folder}: {len(files)} windows, {len(new)} not judged before")
+def centre(path):
+    """Median, in x and in y, of the centres of the bounding boxes of the cut's layers: most
+    layers hold only shapes near the window, and the few that carry long straps across the die
+    do not move the median."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    xs, ys = [], []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        point = region.bbox().to_dtype(layout.dbu).center()
+        xs.append(point.x)
+        ys.append(point.y)
+    if not xs:
+        sys.exit(f"drc_windows: no shapes in {path}")
+    return statistics.median(xs), statistics.median(ys)
 
-# MAP
-print(f"judged {len(judged)} of {columns * rows} windows ({columns} x {rows}); map, north at the top, # judged")
-for row in reversed(range(rows)):
-    print("".join("#" if (column, row) in judged else "." for column in range(columns)))
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit(__doc__)
+    seen = set()
+    for folder in sys.argv[1:]:
+        cuts = sorted(glob.glob(f"{folder}/window*.gds"))
+        if not cuts:
+            sys.exit(f"drc_windows: no window*.gds in {folder}")
+        cells = set()
+        for cut in cuts:
+            x, y = centre(cut)
+            cells.add((int(x / (DIE[0] / GRID[0])), int(y / (DIE[1] / GRID[1]))))
+        new = len(cells - seen)
+        seen |= cells
+        print(f"{folder}: {len(cuts)} cuts, {len(cells)} grid cells, {new} new, {len(seen)} in all")
+
+
+if __name__ == "__main__":
+    main()

@@ -130,10 +130,11 @@ check, from the sign-off command (SIGNOFF PASS in run 22 and in the release
 run) and the own checks in run 22's `make signoff`.
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
-die's 459 windows. On release 1.1's block only the default draw was judged
-(92 windows, 0 markers, in run 22 and the release run); the 13 other draws
-of runs/release_1_0.rst judged release 1.0's block, whose signal wiring
-differs. The rest is left to the chip's own DRC of the block's GDS.
+die's 459 windows. On release 1.1's block the default draw and seeds 1 and
+2 judged about 175 windows with 0 markers (runs/release_1_1.rst); the other
+draws of runs/release_1_0.rst judged release 1.0's block, whose signal
+wiring differs. The rest, mostly where there is little signal wire, is left
+to the chip's own DRC of the block's GDS.
 
 Seen and left as they are:
 
