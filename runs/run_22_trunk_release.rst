@@ -196,6 +196,25 @@ little, each within its limit:
 - core-clock skew at SS, 68.9 ps against 68.5 ps (check_skew.tcl, limit
   80 ps); at FF it fell from 56.1 to 48.9 ps.
 
+Run 23: the same flow in one command
+------------------------------------
+
+Run 23 is ``make signoff THREADS=8 FLOW_THREADS=8`` on another clean clone
+with an empty build folder, started at 5928836 beside run 22's steps 2 and
+3 (so the two shared the machine's cores for about an hour). Its checkout
+moved to 07f2225 during the trunk stage; that commit only adds the timing
+models to views/, which the sign-off reads at the end. One command, 11,185 s:
+
+    signoff: SIGNOFF PASS fc_tx_crypt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    make signoff: 0 failed
+
+Every own check passed, with their bad inputs. The trunk stage, the main
+route and the ECO round printed run 22's figures (pass 4 at 0 of 354, the
+round's route 172, 15, 5, 0), the trunk comparisons passed after every
+route, the final database is byte-equal to run 22's (cmp), the views equal
+the committed ones, and its ``--record`` left runs/signoff.csv as run 22 wrote
+it.
+
 What was not done
 -----------------
 

@@ -236,6 +236,17 @@ plus macros over the core.
      - 0
      - 0 router, 0 deck markers
      - 47.6%
+   * - 23
+     - one clean make signoff of 5928836, its checkout moved to 07f2225
+       (views only) during the trunk stage: SIGNOFF PASS, make signoff 0
+       failed; final database byte-equal to run 22's
+     - 60,520 placed
+     - +16.8
+     - 0
+     - +7.2 func FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.6%
 
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
@@ -249,7 +260,7 @@ run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
 (runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
 run_19_clean_signoff.rst (run 19, with scratch trials on rule 2) and
-run_20_trunk_trials.rst (run 20), run_21_trunk_stage.rst (run 21) and run_22_trunk_release.rst (run 22).
+run_20_trunk_trials.rst (run 20), run_21_trunk_stage.rst (run 21) and run_22_trunk_release.rst (runs 22 and 23).
 release_1_0.rst records the release run on run 19's block and
 release_1_1.rst the one on run 22's.
 

@@ -30,6 +30,14 @@ same block:
     SIGNOFF PASS fc_tx_crypt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     make signoff: 0 failed
 
+Run 23 is one `make signoff THREADS=8 FLOW_THREADS=8` from synthesis to the
+own checks on another clean clone with an empty build folder (11,185 s,
+beside run 22's later steps): it started at 5928836, and its checkout moved
+to 07f2225 during the trunk stage, which adds only the timing models to
+views/. It gave the same verdict and `make signoff: 0 failed`, a final
+database byte-equal to run 22's, the same views and the same recorded
+figures.
+
 Every own check passes (utilization, core-clock skew, the three rules, the
 SLVT share, four-state, scan shift, the integration check and every
 bad-input case), and signoff/pending is empty. Figures that rest on the SRAM
@@ -126,8 +134,9 @@ candidate of run 13, which was handed off not signed off.
 ## Closed and open
 
 Closed: release 1.1 meets every target of the specification and every own
-check, from the sign-off command (SIGNOFF PASS in run 22 and in the release
-run) and the own checks in run 22's `make signoff`.
+check, from the sign-off command (SIGNOFF PASS in run 22, in run 23's single
+clean `make signoff` and in the release run) and the own checks in those
+`make signoff` runs.
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
 die's 459 windows. On release 1.1's block the default draw and seeds 1 and
