@@ -12,7 +12,7 @@ The release run
 ``signoff run signoff/fc_tx_crypt.toml --release -j 6``, 2,304 s::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the locked limits are not beside that checkout, so nothing was compared; line abridged)
     PASS  rebuilt      3 of 3 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 38 s
@@ -60,9 +60,9 @@ DRC over more of the die
 
 The kit has no sign-off deck, so the drc check runs the flow's KLayout deck
 on a draw of 92 of the die's 459 windows of 10 um, weighted towards those
-with more signal wire. We ran the drc check alone with other seeds on the
-same GDS (``--only drc --seed N``, each with its own output folder) and
-counted the windows judged from the cut GDS files that each run left.
+with more signal wire. The drc check ran alone with other seeds on the
+same GDS (``--only drc --seed N``, each with its own output folder), and the
+windows judged were counted from the cut GDS files that each run left.
 
 Every run judged 0 markers. The markers in the rules that stock blocks break
 too (not judged) were 58,193 to 65,752 a run, in 15 to 17 rules, all of them

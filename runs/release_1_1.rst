@@ -16,7 +16,7 @@ The release run
 run 23 on 8 threads)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the locked limits are not beside that checkout, so nothing was compared; line abridged)
     PASS  rebuilt      3 of 3 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 40 s
@@ -67,9 +67,9 @@ DRC over more of the die
 
 The kit has no sign-off deck, so the drc check runs the flow's KLayout deck
 on a draw of 92 of the die's 459 windows of 10 um, weighted towards those
-with more signal wire. We ran the drc check alone with seeds 1 and 2 on the
+with more signal wire. The drc check ran alone with seeds 1 and 2 on the
 same GDS (``--only drc --seed N -j 3``, each with its own output folder,
-side by side and beside run 23), and counted the windows judged from the cut
+side by side and beside run 23), and the windows judged were counted from the cut
 GDS files that each run left (scripts/drc_windows.py): each cut is placed in
 a 27 x 17 grid of the die by the median of its layers' bounding-box centres.
 The check's report does not give the windows' places, so the counts are
