@@ -145,3 +145,29 @@ eco: route
 final: eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory trunk-held-6_final
+
+# START OF THE FUNCTIONAL ECO
+# Release 1.1's block, rebuilt by its own make from the files committed at its release commit,
+# in a folder of its own. The stage is keyed on that commit alone, and runs at 8 threads, the
+# count at which release 1.1's build repeats byte for byte.
+START_COMMIT  := 07f2225418fb0d6894d275f4d6298260be6b4d4b
+START_WORK    := $(abspath $(BUILD))/start
+START_RESULTS := $(START_WORK)/build/flow/results/asap7/fc_tx_crypt/base
+
+.PHONY: start
+
+start:
+	@mkdir -p $(START_WORK)
+	@if [ "$$(cat $(START_WORK)/start.done 2>/dev/null)" = "$(START_COMMIT)" ] && [ -f $(START_RESULTS)/6_final.odb ]; then \
+		echo "start: release 1.1's block is built ($(START_RESULTS)/6_final.odb)"; exit 0; fi; \
+	if [ "$$(cat $(START_WORK)/src.done 2>/dev/null)" != "$(START_COMMIT)" ]; then \
+		rm -rf $(START_WORK)/src && mkdir -p $(START_WORK)/src && \
+		git archive --format=tar $(START_COMMIT) | tar -x -C $(START_WORK)/src && \
+		echo $(START_COMMIT) > $(START_WORK)/src.done || { echo "start: no tree for commit $(START_COMMIT)"; exit 1; }; \
+	fi; \
+	rm -f $(START_WORK)/start.done; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(START_WORK)/src final BUILD=$(START_WORK)/build \
+		FLOW_THREADS=8 TRUNK_THREADS=8 FLOW_HOME=$(FLOW_HOME) > $(START_WORK)/start.log 2>&1 \
+		|| { echo "start: release 1.1's build failed (log $(START_WORK)/start.log)"; exit 1; }; \
+	sha256sum $(START_RESULTS)/6_final.odb | tee $(START_WORK)/start.sha256; \
+	echo $(START_COMMIT) > $(START_WORK)/start.done

@@ -53,6 +53,10 @@ module frame_builder (
 
     localparam logic [15:0] MAX_FRAME_BYTES = 16'd2112;
 
+    // Association-state entry: SPI 31:0, salt 63:32, counter 127:64, next header 135:128, and the
+    // exhausted bit 136, kept in the RAM so that a core reset does not clear it. 255:137 are reserved.
+    localparam int ENTRY_EXHAUSTED = 136;
+
     localparam logic [3:0] OP_KEY_WRITE   = 4'd1;
     localparam logic [3:0] OP_HPOW_WRITE  = 4'd2;
     localparam logic [3:0] OP_HPOW_READ   = 4'd3;
@@ -292,8 +296,10 @@ module frame_builder (
             merged_state[31:0] = cmd_data[31:0];
         if (cmd_flags_q[1])
             merged_state[63:32] = cmd_data[63:32];
-        if (cmd_flags_q[2])
-            merged_state[127:64] = cmd_data[127:64];
+        if (cmd_flags_q[2]) begin
+            merged_state[127:64]          = cmd_data[127:64];
+            merged_state[ENTRY_EXHAUSTED] = 1'b0;
+        end
         if (cmd_flags_q[3])
             merged_state[135:128] = cmd_data[135:128];
     end
@@ -495,6 +501,8 @@ module frame_builder (
             FRAME_EMIT: begin
                 ctx_word[119:104]  <= ctx_word[119:104] + 16'd1;
                 state_word[127:64] <= state_word[127:64] + 64'd1;
+                if (frame_wraps)
+                    state_word[ENTRY_EXHAUSTED] <= 1'b1;
             end
             CMD_RUN: begin
                 if (cmd_op_q == OP_STATUS_READ)
@@ -525,7 +533,8 @@ module frame_builder (
         look_inflight  <= inflight_hit;
     end
 
-    assign frame_drop  = !look_enabled || look_exhausted;
+    // An entry that holds the exhausted bit drops its frame and sets the flags, as the wrap did
+    assign frame_drop  = !look_enabled || look_exhausted || state_word[ENTRY_EXHAUSTED];
     assign frame_wraps = &state_word[95:64];
 
     // ASSOCIATION FLAGS
@@ -534,7 +543,7 @@ module frame_builder (
             enabled   <= '0;
             exhausted <= '0;
         end else begin
-            if (emit && !frame_drop && frame_wraps) begin
+            if (emit && (state_word[ENTRY_EXHAUSTED] || (!frame_drop && frame_wraps))) begin
                 enabled[slot_assoc]   <= 1'b0;
                 exhausted[slot_assoc] <= 1'b1;
             end
