@@ -178,12 +178,15 @@ Second review
      - The 32-bit sequence number wraps while the 64-bit counter runs on.
      - S
      - Sequence number = counter[31:0]. After FFFFFFFFh the association is
-       exhausted and disabled, sticky until a counter write. A core reset
-       clears exhausted and keeps the counter, so an enable without a
-       counter write restarts at sequence number 0 under the same key, with
-       a new IV. The interface document makes the counter or key write
-       after such a reset a software rule.
-     - rmw_pipeline model (no core reset), +test=exhaust,
+       exhausted and disabled, sticky until a counter write. Up to release
+       1.1 a core reset cleared exhausted, so an enable without a counter
+       write restarted at sequence number 0 under the same key, and software
+       had to prevent it. From release 1.2 the block enforces the rule: bit
+       136 of the association state keeps exhaustion through a core reset,
+       and a frame start that reads it is dropped and sets exhausted again.
+     - rmw_pipeline model with core reset, +test=exhaust,
        +test=exhaust_reset (extra bench)
-     - pass. After the reset the enable is accepted and three frames leave
-       with sequence numbers 0 to 2 and no IV repeated.
+     - pass. After the reset the enable is accepted, the association's
+       frames are dropped and counted, it shows as exhausted, and frames
+       resume at the counter written. The same run fails on release 1.1's
+       RTL (runs/exhaust_reset_release_1_1.txt).

@@ -307,8 +307,8 @@ CMD holds op in bits 31:28, flags in bits 27:24 and index in bits 15:0.
      - STATE_WRITE
      - assoc
      - flags[0] SPI from DATA[31:0], flags[1] salt from DATA[63:32],
-       flags[2] counter from DATA[127:64] (clears exhausted), flags[3] next
-       header from DATA[135:128]
+       flags[2] counter from DATA[127:64] (clears exhausted and bit 136),
+       flags[3] next header from DATA[135:128]
      - assoc enabled or in flight
    * - 5
      - STATE_READ
@@ -385,11 +385,20 @@ The counts are 16 bits, saturate, and are cleared only by a core reset.
      - counter, the IV of the association's next frame
    * - 135:128
      - ESP next header
-   * - 255:136
+   * - 136
+     - exhausted, set by the write-back of the frame with sequence number
+       FFFFFFFFh and cleared by a counter write
+   * - 255:137
      - reserved, read back as written
 
 The flags enabled and exhausted of the 64 associations are flip-flops in the
-core. Round key r of association a is at u_key[r / 4] address 4a + (r mod 4),
+core, which a core reset clears. Bit 136 of the state keeps exhaustion in the
+RAM, which a core reset does not clear. A frame start that reads the bit set
+is dropped and sets the exhausted flag, so an exhausted association sends no
+frame until its counter is written, whatever resets come between. STATE_WRITE
+ignores DATA[136]. In a state never written since power-up the bit, like
+every field, is undefined until the counter is written, which every
+association needs before its first enable. Round key r of association a is at u_key[r / 4] address 4a + (r mod 4),
 and H^p at u_hpow address 4a + (p - 1).
 
 Requests that meet
@@ -430,6 +439,12 @@ start, and writes back c + 1 and SEQ_CNT + 1 before the slot is released.
        started frame is written or discarded.
    * - ASSOC_CTRL enable and an exhausted association
      - Refused until STATE_WRITE writes the counter.
+   * - ASSOC_CTRL enable after a core reset, with bit 136 set
+     - Accepted, since the reset cleared the flag. The association's first
+       frame start reads the bit, is dropped and counted, and sets exhausted
+       and clears enabled. Every later frame is dropped and a further enable
+       is refused until STATE_WRITE writes the counter. STATE_READ shows the
+       bit at once, STATUS_READ from that first frame start on.
    * - Exhaustion and the next frame
      - The frame with sequence number FFFFFFFFh is sent. The association is
        exhausted and disabled at its write-back, so the next frame start of
@@ -444,7 +459,7 @@ start, and writes back c + 1 and SEQ_CNT + 1 before the slot is released.
      - Later frames use the new context, including its association index.
    * - A discarded frame (tlast error)
      - Its IV and SEQ_CNT are used up. The link sees a gap in SEQ_CNT.
-   * - A dropped frame (disabled or exhausted association)
+   * - A dropped frame (disabled or exhausted association, or bit 136 set)
      - Neither the counter nor SEQ_CNT changes.
 
 Resets at the ports
@@ -459,7 +474,9 @@ Resets at the ports
    * - core reset
      - desc_ready, pay_tready and frm_valid are 0. Frames and queued work are
        lost, the FIFO is emptied, enabled, exhausted and both counts are
-       cleared. Keys, powers, states and contexts are kept. rxdma_* runs on.
+       cleared. Keys, powers, states and contexts are kept, bit 136 of each
+       state among them, so an exhausted association stays exhausted.
+       rxdma_* runs on.
    * - hresetn
      - DATA is cleared, a transfer in progress is dropped and ahb_hreadyout
        is 1.
@@ -491,9 +508,7 @@ Software rules
   After new keys any counter may be written.
 - Repeat a command answered ERROR with reason 2. Every command writes absolute
   values, so a repeat is safe.
-- After a core reset, an association that was exhausted before it is no
-  longer flagged, and its counter stays one past the last IV sent. Rewrite
-  its counter or its keys before enabling it again. The block does not
-  enforce this. An enable without either is accepted, and the next frame
-  restarts at sequence number 0 under the same key. Its IV is still new,
-  but the receiver sees the sequence number wrap.
+- Write the counter of an association before its first enable after
+  power-up. An exhausted association is opened again only by a counter
+  write, with new keys where the sequence number would otherwise restart
+  under the old ones.

@@ -291,8 +291,11 @@ frame.
 
 A frame whose sequence number c[31:0] is FFFFFFFFh is sent normally. Its
 write-back then marks the association exhausted and disabled, in the same
-cycle as the counter, so the next frame start already sees it. An exhausted
-association drops every further frame until a STATE_WRITE of its counter.
+cycle as the counter, so the next frame start already sees it. The write-back
+also sets bit 136 of the state, which a core reset does not clear. A frame
+start that reads the bit is dropped and sets the flags as the wrap did, so an
+exhausted association drops every further frame until a STATE_WRITE of its
+counter, across any number of core resets.
 
 A frame is in flight from its start until its CRC word is written or it is
 discarded. An association is idle when none of its frames is in flight.
@@ -403,9 +406,12 @@ The models found the following, and we decided as listed.
   must not wait behind more than one frame start, so the slot serves requests
   in order of arrival.
 - A core reset clears the exhausted flags while u_astate keeps the counter.
-  An association exhausted before the reset can be enabled again after it and
-  restarts at sequence number 0 under the same key. Software must rewrite the
-  counter or the keys of such an association before enabling it.
+  Up to release 1.1 an association exhausted before the reset could be
+  enabled again after it and restarted at sequence number 0 under the same
+  key, which IP Encapsulating Security Payload (RFC 4303), section 3.3.3,
+  forbids. The state's bit 136 now keeps exhaustion through the reset, and
+  the rmw_pipeline model checks that a sequence number never returns to 0
+  under one key without a counter write.
 
 Each counterexample is a testbench case.
 
@@ -444,10 +450,13 @@ Each counterexample is a testbench case.
      - no testbench case
    * - Core reset after exhaustion. The association is enabled again and
        restarts at sequence number 0 under the same key.
-     - Software rule. The IV still moves on, so no (key, IV) pair repeats,
-       but the receiver sees the sequence number wrap.
-     - +test=exhaust_reset (an extra bench run, read by the coverage and
-       mutant checks), kept as a weakness of the software rule
+     - Enforced by the block from release 1.2: bit 136 of the state keeps
+       exhaustion, and the first frame start after the enable is dropped.
+       This is the one RTL change after the RTL freeze, made as a functional
+       ECO on release 1.1's layout.
+     - rmw_pipeline model with core reset, +test=exhaust_reset (an extra
+       bench run, read by the coverage and mutant checks), which fails on
+       release 1.1's RTL
 
 Clocks and resets
 -----------------

@@ -18,7 +18,8 @@ package fc_frame_pkg;
   } xctx_t;                        // exchange context word, 128 bits
 
   typedef struct packed {
-    bit [119:0] reserved;
+    bit [118:0] reserved;
+    bit         exhausted;         // set by the wrap's write-back, cleared by a counter write
     bit [7:0]   next_header;
     bit [63:0]  counter;
     bit [31:0]  salt;

@@ -214,7 +214,8 @@ module fc_tx_crypt_tb;
   bit [15:0] wire_next_seq [256];  // one past the last SEQ_CNT seen on the link
   bit        iv_used [string];
   bit        reserved_known [64];
-  bit [119:0] reserved_seen [64];  // state word bits 255:136, which no command writes
+  bit [118:0] reserved_seen [64];  // state word bits 255:137, which no command writes
+  bit        entry_known [64];     // state word bit 136, undefined until the first counter write
   int        descriptors_pushed;
   int        frame_uid;
 
@@ -629,6 +630,12 @@ module fc_tx_crypt_tb;
         astate_t state = model_state[assoc];
         xctx_t xctx = model_ctx[exchange];
         uid_of.push_back(-1);
+
+        // the entry's exhausted bit drops the frame and sets the flags, as the wrap did
+        if (state.exhausted) begin
+          model_exhausted[assoc] = 1'b1;
+          model_enabled[assoc] = 1'b0;
+        end
         if (!model_enabled[assoc] || model_exhausted[assoc]) begin
           model_drop_count[assoc]++;
           total_drop_count++;
@@ -665,6 +672,7 @@ module fc_tx_crypt_tb;
         model_state[assoc].counter = state.counter + 1;
         model_ctx[exchange].seq_cnt = xctx.seq_cnt + 1;
         if (state.counter[31:0] == 32'hffff_ffff) begin
+          model_state[assoc].exhausted = 1'b1;
           model_exhausted[assoc] = 1'b1;
           model_enabled[assoc] = 1'b0;
         end
@@ -908,7 +916,7 @@ module fc_tx_crypt_tb;
     endtask
 
     static function automatic bit [255:0] state_data(astate_t state);
-      return {120'h0, state.next_header, state.counter, state.salt, state.spi};
+      return {119'h0, state.exhausted, state.next_header, state.counter, state.salt, state.spi};
     endfunction
 
     static task automatic write_state(int assoc, bit [3:0] flags, astate_t state, int expect_resp = OKAY);
@@ -921,6 +929,8 @@ module fc_tx_crypt_tb;
           model_state[assoc].salt = state.salt;
         if (flags[2]) begin
           model_state[assoc].counter = state.counter;
+          model_state[assoc].exhausted = 1'b0;
+          entry_known[assoc] = 1'b1;
           model_exhausted[assoc] = 1'b0;
           wire_next_iv[assoc] = state.counter;
         end
@@ -968,7 +978,7 @@ module fc_tx_crypt_tb;
       return state;
     endfunction
 
-    static function automatic void check_reserved(int assoc, bit [119:0] reserved);
+    static function automatic void check_reserved(int assoc, bit [118:0] reserved);
       if (reserved_known[assoc] && reserved != reserved_seen[assoc])
         fail($sformatf("STATE_READ %0d: reserved bits %030h, earlier %030h", assoc, reserved, reserved_seen[assoc]));
       reserved_known[assoc] = 1'b1;
@@ -980,7 +990,7 @@ module fc_tx_crypt_tb;
 
       // reserved bits as found, before the first state write, perhaps while the handshake still clears
       command_retry(OP_STATE_READ, 4'h0, 16'(assoc), '0, 0, 8, data);
-      check_reserved(assoc, data[255:136]);
+      check_reserved(assoc, data[255:137]);
       load_keys(assoc, {random64(), random64(), random64(), random64()});
       write_state(assoc, 4'hf, state);
       if (enable)
@@ -1028,6 +1038,17 @@ module fc_tx_crypt_tb;
       else if (state.counter < wire_next_iv[assoc] || state.counter > model_state[assoc].counter)
         fail($sformatf("STATE_READ %0d: counter %016h outside %016h .. %016h", assoc, state.counter,
                        wire_next_iv[assoc], model_state[assoc].counter));
+
+      // A counter short of the model's means frames still to come or lost, and a wrap among them
+      // would not have set bit 136 yet.
+      if (entry_known[assoc] && state.counter == model_state[assoc].counter) begin
+        if (state.exhausted != model_state[assoc].exhausted)
+          fail($sformatf("STATE_READ %0d: exhausted bit 136 is %b, expected %b", assoc, state.exhausted,
+                         model_state[assoc].exhausted));
+      end else if (adopt) begin
+        model_state[assoc].exhausted = state.exhausted;
+        entry_known[assoc] = 1'b1;
+      end
       if (adopt) begin
         model_state[assoc].counter = state.counter;
         wire_next_iv[assoc] = state.counter;
@@ -1087,6 +1108,8 @@ module fc_tx_crypt_tb;
     static function automatic void core_reset_assert();
       core_rst_n = 1'b0;
       flush_sources();
+
+      // flags and counts clear, the state RAM keeps bit 136
       for (int a = 0; a < 64; a++) begin
         model_enabled[a] = 1'b0;
         model_exhausted[a] = 1'b0;
@@ -1571,7 +1594,8 @@ module fc_tx_crypt_tb;
       resync_state(assoc_a, 1'b0);
     endtask
 
-    // Core reset after exhaustion, re-enabled first without a counter write and then by the software rule
+    // Core reset after exhaustion. The entry keeps bit 136, so the association stays shut, whatever the
+    // flags say, until a counter write.
     static task automatic test_exhaust_reset();
       int exchanges [$] = '{90, 91};
       bit [63:0] kept;
@@ -1595,7 +1619,7 @@ module fc_tx_crypt_tb;
       resync_state(assoc_a, 1'b0);
       assoc_control(assoc_a, 1'b1, ERROR);
 
-      // core reset clears exhausted and keeps the counter
+      // core reset clears the flags, the entry keeps the counter and bit 136
       @(negedge core_clk);
       reset_pulse(1'b1, 1'b0);
       settle_after_reset();
@@ -1603,14 +1627,46 @@ module fc_tx_crypt_tb;
       check_status(assoc_b, 1'b0, 1'b0, 0);
       command_expect(OP_STATE_READ, 4'h0, 16'(assoc_a), '0, 0, 8, OKAY, data);
       read_back = astate_t'(data);
-      if (read_back.counter != kept)
-        fail($sformatf("STATE_READ %0d after core reset: counter %016h, expected %016h kept", assoc_a,
-                       read_back.counter, kept));
-      resync_state(assoc_a, 1'b0);
+      if (read_back.counter != kept || !read_back.exhausted)
+        fail($sformatf("STATE_READ %0d after core reset: counter %016h bit 136 %b, expected %016h and 1", assoc_a,
+                       read_back.counter, read_back.exhausted, kept));
 
-      // enable without a counter write: accepted, and the sequence number starts again at 0
+      // enable without a counter write is accepted, and the first frame start finds the bit
       assoc_control(assoc_a, 1'b1);
       assoc_control(assoc_b, 1'b1);
+      push_descriptor(90, 40, random32());
+      push_descriptor(91, 40, random32());
+      wait_drained();
+      check_status(assoc_a, 1'b0, 1'b1, 0);
+      assoc_control(assoc_a, 1'b1, ERROR);
+
+      // later frames are dropped as well, the other association's go out
+      push_descriptor(90, 2 * MAX_PAYLOAD + 8, random32());
+      push_descriptor(91, 500, random32());
+      push_descriptor(90, 0, random32());
+      foreach (expect_queue[i])
+        if (expect_queue[i].assoc == assoc_a)
+          fail($sformatf("the model sends %s after the core reset", expect_queue[i].label));
+      if (model_drop_count[assoc_a] != 5)
+        fail($sformatf("the model drops %0d frames of association %0d, expected 5", model_drop_count[assoc_a], assoc_a));
+      wait_drained();
+      check_status(assoc_a, 1'b0, 1'b1, 0);
+      check_status(assoc_b, 1'b1, 1'b0, 0);
+      resync_state(assoc_a, 1'b0);
+
+      // writes without the counter keep the bit
+      state = random_state();
+      write_state(assoc_a, 4'b1011, state);
+      resync_state(assoc_a, 1'b0);
+      check_status(assoc_a, 1'b0, 1'b1, 0);
+
+      // the counter write clears it, with data bit 136 set, and frames resume at that counter under the same key
+      state.counter = kept + 64'(random_range(1, 1000));
+      state.exhausted = 1'b1;
+      write_state(assoc_a, 4'b0100, state);
+      resync_state(assoc_a, 1'b0);
+      check_status(assoc_a, 1'b0, 1'b0, 0);
+      assoc_control(assoc_a, 1'b1);
       first_new = expect_queue.size();
       push_descriptor(90, 2 * MAX_PAYLOAD + 8, random32());
       push_descriptor(91, 40, random32());
@@ -1618,42 +1674,18 @@ module fc_tx_crypt_tb;
         expected_frame entry = expect_queue[first_new + f];
         bit [31:0] sequence_number = {entry.words[3][39:32], entry.words[3][47:40], entry.words[3][55:48],
                                       entry.words[3][63:56]};
-        if (entry.assoc != assoc_a || entry.iv != kept + 64'(f) || sequence_number != 32'(f))
-          fail($sformatf("frame %0d after the enable: predicted IV %016h and sequence number %08h, expected %016h and %08h",
-                         f, entry.iv, sequence_number, kept + 64'(f), f));
+        if (entry.assoc != assoc_a || entry.iv != state.counter + 64'(f) ||
+            sequence_number != state.counter[31:0] + 32'(f))
+          fail($sformatf("frame %0d after the counter write: predicted IV %016h and sequence number %08h, expected %016h",
+                         f, entry.iv, sequence_number, state.counter + 64'(f)));
       end
       wait_drained();
-      if (wire_next_iv[assoc_a] != kept + 64'd3)
+      if (wire_next_iv[assoc_a] != state.counter + 64'd3)
         fail($sformatf("association %0d: next IV on the link %016h, expected %016h", assoc_a, wire_next_iv[assoc_a],
-                       kept + 64'd3));
-      check_status(assoc_a, 1'b1, 1'b0, 0);
-      resync_state(assoc_a, 1'b0);
-
-      // exhausted again, then new keys and a counter write before the enable
-      assoc_control(assoc_a, 1'b0);
-      state.counter = {kept[63:32], 32'hffff_ffff};
-      write_state(assoc_a, 4'b0100, state);
-      assoc_control(assoc_a, 1'b1);
-      push_descriptor(90, 64, random32());
-      push_descriptor(90, 64, random32());
-      wait_drained();
-      check_status(assoc_a, 1'b0, 1'b1, 0);
-      @(negedge core_clk);
-      reset_pulse(1'b1, 1'b0);
-      settle_after_reset();
-      load_keys(assoc_a, {random64(), random64(), random64(), random64()});
-      state.counter = {16'h0000, 16'(random32()), 1'b0, 31'(random32())};
-      write_state(assoc_a, 4'b0100, state);
-      assoc_control(assoc_a, 1'b1);
-      assoc_control(assoc_b, 1'b1);
-      push_descriptor(90, 500, random32());
-      push_descriptor(91, 500, random32());
-      wait_drained();
-      if (wire_next_iv[assoc_a] != state.counter + 64'd1)
-        fail($sformatf("association %0d: next IV on the link %016h, expected %016h", assoc_a, wire_next_iv[assoc_a],
-                       state.counter + 64'd1));
+                       state.counter + 64'd3));
       check_status(assoc_a, 1'b1, 1'b0, 0);
       check_status(assoc_b, 1'b1, 1'b0, 0);
+      resync_state(assoc_a, 1'b0);
     endtask
 
     // Core reset alone in mid-traffic, with the AES chain full and running, then full and stalled
@@ -1861,8 +1893,10 @@ module fc_tx_crypt_tb;
         fail($sformatf("sweep %0d/%0d: counter write answered OKAY but not done", kind, delay));
       model_state[assoc].counter = state.counter;
       wire_next_iv[assoc] = state.counter;
-      if (state.counter == target)
+      if (state.counter == target) begin
+        model_state[assoc].exhausted = 1'b0;
         model_exhausted[assoc] = 1'b0;
+      end
 
       // frames, with a context write as the last command before the next reset
       command_retry(OP_ASSOC_CTRL, 4'h1, 16'(assoc), '0, 0, 0, data);
@@ -1967,6 +2001,7 @@ module fc_tx_crypt_tb;
       model_drop_count[a] = 0;
       wire_next_iv[a] = '0;
       reserved_known[a] = 1'b0;
+      entry_known[a] = 1'b0;
     end
     for (int x = 0; x < 256; x++) begin
       model_ctx[x] = '0;
