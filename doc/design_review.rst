@@ -14,8 +14,10 @@ The results come from these sources.
   bench, since the bench already has its twelve runs. The coverage and
   mutation checks run it, and ``make bench`` does not. It passes.
 - The Murphi models are run by ``make model``. Both end with no error, the
-  handshake model at 19,684,424 states and rmw_pipeline at 988,266 states.
-- model/test_model.py passes its 23 tests.
+  handshake model at 19,684,424 states and rmw_pipeline at 1,318,654 states,
+  and the release 1.1 variant of rmw_pipeline fails its sequence number
+  invariant as it must.
+- model/test_model.py passes its 34 tests.
 - Physical results are taken from the run records in runs/.
 
 First review

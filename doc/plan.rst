@@ -322,9 +322,10 @@ each at the smallest size at which requests collide.
      - 94 s on 4 threads
    * - rmw_pipeline
      - one association, two exchanges, two frames in flight, two key
-       generations, sequence numbers 0 to 2
-     - 988,266
-     - 86 s on 4 threads
+       generations, sequence numbers 0 to 2 with one wrap, core reset at any
+       time
+     - 1,318,654
+     - 62 s on 3 threads
 
 Command handshake
 ~~~~~~~~~~~~~~~~~
@@ -383,8 +384,15 @@ command or a waiting frame start may take the free slot. It checks that no
 (key, IV) pair is used twice, that frames of one exchange leave in start order
 with consecutive SEQ_CNT values, that no AHB update or write-back is lost,
 that a frame's keys do not change while it is in flight, and that every
-descriptor, command and frame ends. It leaves out the core reset, the
-payload, HPOW_WRITE, command reads and fairness of the arbitration.
+descriptor, command and frame ends. A core reset may come in any cycle; it
+clears the flags and everything in progress and keeps the state RAM. With a
+ghost bit for a frame sent since the last counter or key write, the model
+checks that an association's sequence number never returns to 0 under one key
+without a counter write. With release 1.1's rule (no exhausted bit in the
+state), which ``make model`` runs as a variant that must fail, rumur finds a
+20-step trace: the wrap, a core reset, an enable, and a frame at sequence
+number 0 under the same key. The model leaves out the payload, HPOW_WRITE,
+command reads and fairness of the arbitration.
 
 The models found the following, and we decided as listed.
 
@@ -1054,6 +1062,57 @@ then stood 41.3 ps after the mean, and setup and hold repair left +9.7 and
 +5.1 ps. In run 18 the round made 21 swaps, to 71.9 ps, and
 scripts/check_skew.tcl read 68.5 ps at SS and 56.1 ps at FF on the final
 block; sign-off read the port-register skew at 30.9 ps at SS.
+
+Functional ECO
+--------------
+
+Release 1.2 changes the function after the RTL freeze, once: the exhausted bit
+of the association state (design review, row 5). Its layout is release 1.1's
+block with a patch, so that the top level keeps the abstract, the pins and
+the clock tree it has. make builds it in these stages (flow/patch.sh), each
+with a database of its own under build/flow/patch, and each redone when the
+content of its inputs or scripts changes.
+
+- Start. Release 1.1's block is rebuilt by its own make from the files of its
+  release commit (07f2225), in build/start. Release 1.1 therefore stays
+  buildable, and its final database is checked against run 22's.
+- Synthesis. The new RTL goes through the flow's synthesis unchanged.
+- Generic netlists. Both RTLs go through the same synthesis again, stopped
+  before ABC (flow/patch_generic.tcl). ABC maps the whole design afresh, and
+  the one change in frame_builder moved gates as far away as the AES units,
+  so the mapped netlists cannot show what changed.
+- Cones (flow/patch_cones.py). An endpoint (register, macro or clock-gate
+  input, output port) has changed where its cone in the generic netlists
+  differs. Cones are hashed by function: buffers pass through, and trees of
+  one associative gate count their operands in any order. Cones that still
+  differ in structure go to z3, and those proved equal are left alone. The
+  changed endpoints' cones are then copied from the new mapped netlist down
+  to the first nets that the old mapped netlist also has, which are taken
+  from the start where their driver still stands under its synthesized name.
+  The start's gates left driving nothing are removed.
+- Placement (flow/patch_place.tcl). Fillers are taken out and every start
+  cell is LOCKED. Each new cell is seeded at the mean of the cells on its
+  nets and legalized by the detailed placer, with the flow's padding and one
+  site more, as the ECO round's cells get.
+- Route (flow/patch_route.tcl). Only the nets whose pins the patch changed
+  lose their wires, and the ECO round's detailed route (eco_route.tcl)
+  routes them, with its retry after DRT-1231. The trunk wires are then
+  compared shape by shape with the trunk stage's.
+- Timing (flow/patch_timing.tcl). The patched block is extracted and timed
+  at both corners. A miss of setup, hold, slew or capacitance is repaired,
+  and the cells that the repair adds or resizes are placed and routed as
+  above. The start met every target with margin, so a miss here is the
+  patch's.
+- Finish. The patched block stands in for 5_route.odb, and the flow's last
+  stage fills it, writes the final database and streams the GDS. The
+  start's placed and global-routed databases and its trunk net list are
+  linked where the project's checks read them.
+
+Sign-off judges the result against the start with [frozen]: ports, pins and
+their order, the outline, the clock tree and the place of every start cell
+stay. The cells that the patch removed are listed in
+signoff/fc_tx_crypt.frozen.toml, which make frozen-except writes from the
+patch's list of changes. Equivalence is against the new RTL's synthesis.
 
 Verification
 ------------

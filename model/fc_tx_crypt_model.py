@@ -239,8 +239,14 @@ CONTEXT_FIELDS = [
 
 STATE_FIELDS = [
     ("spi", 0, 32), ("salt", 32, 32), ("counter", 64, 64), ("next_header", 128, 8),
-    ("reserved", 136, 120),
+    ("exhausted_bit", 136, 1), ("reserved", 137, 119),
 ]
+
+# STATE_WRITE flags
+WRITE_SPI = 1
+WRITE_SALT = 2
+WRITE_COUNTER = 4
+WRITE_NEXT_HEADER = 8
 
 
 def pack_word(fields, values):
@@ -254,13 +260,21 @@ def unpack_word(fields, word):
     return {name: (word >> low) & ((1 << width) - 1) for name, low, width in fields}
 
 
-def new_association(key, spi=0, salt=0, counter=0, next_header=50, enabled=True):
-    """Association with its round keys and key powers as software loads them."""
+def key_tables(key):
     round_keys = expand_key(key)
     h = int.from_bytes(aes_encrypt(round_keys, bytes(16)), "big")
+    return round_keys, key_powers(h)
+
+
+def new_association(key, spi=0, salt=0, counter=0, next_header=50, enabled=True,
+                    exhausted_bit=False):
+    """Association with its round keys and key powers as software loads them.
+    The entry fields and exhausted_bit live in the state RAM, enabled and
+    exhausted are the core's flags."""
+    round_keys, hpow = key_tables(key)
     return {
         "spi": spi, "salt": salt, "counter": counter, "next_header": next_header,
-        "round_keys": round_keys, "hpow": key_powers(h),
+        "exhausted_bit": exhausted_bit, "round_keys": round_keys, "hpow": hpow,
         "enabled": enabled, "exhausted": False,
     }
 
@@ -278,9 +292,11 @@ class FcTxCrypt:
     """Frame-level behaviour at the ports: descriptors and payload beats in,
     frames out, with the association and exchange tables it updates."""
 
-    def __init__(self, associations=None, contexts=None):
+    def __init__(self, associations=None, contexts=None, entry_bit=True):
         self.associations = associations if associations is not None else {}
         self.contexts = contexts if contexts is not None else {}
+        # False gives release 1.1, where bit 136 of the entry is reserved
+        self.entry_bit = entry_bit
         self.tlast_errors = 0
         self.dropped_frames = 0
         self.frames = []
@@ -315,17 +331,72 @@ class FcTxCrypt:
         copies, or None when the frame is dropped."""
         context = self.contexts[exchange]
         association = self.associations.get(context["assoc"])
-        if association is None or not association["enabled"] or association["exhausted"]:
+        if association is None:
             return None
+        spent = self.entry_bit and association["exhausted_bit"]
+        if spent:
+            association["exhausted"] = True
+            association["enabled"] = False
+        if spent or not association["enabled"] or association["exhausted"]:
+            return None
+
         frame_context = dict(context)
         frame_state = dict(association)
         iv = association["counter"]
         association["counter"] = (iv + 1) & MASK64
         context["seq_cnt"] = (context["seq_cnt"] + 1) & 0xFFFF
         if iv & 0xFFFFFFFF == 0xFFFFFFFF:
+            if self.entry_bit:
+                association["exhausted_bit"] = True
             association["exhausted"] = True
             association["enabled"] = False
         return frame_context, frame_state
+
+    # COMMANDS
+    # Each returns False where the core answers ERROR. The model runs between
+    # descriptors, so no frame is ever in flight here.
+
+    def core_reset(self):
+        """Clears the flags and counts. The RAMs, and with them the entries,
+        keys and exchange contexts, keep their contents."""
+        for association in self.associations.values():
+            association["enabled"] = False
+            association["exhausted"] = False
+        self.tlast_errors = 0
+        self.dropped_frames = 0
+
+    def assoc_ctrl(self, index, enable):
+        association = self.associations[index]
+        if enable and association["exhausted"]:
+            return False
+        association["enabled"] = enable
+        return True
+
+    def key_write(self, index, key):
+        """KEY_WRITE of all fifteen round keys and HPOW_WRITE of the powers."""
+        association = self.associations[index]
+        if association["enabled"]:
+            return False
+        association["round_keys"], association["hpow"] = key_tables(key)
+        return True
+
+    def state_write(self, index, flags, word):
+        association = self.associations[index]
+        if association["enabled"]:
+            return False
+        values = unpack_word(STATE_FIELDS, word)
+        for flag, name in ((WRITE_SPI, "spi"), (WRITE_SALT, "salt"),
+                           (WRITE_COUNTER, "counter"), (WRITE_NEXT_HEADER, "next_header")):
+            if flags & flag:
+                association[name] = values[name]
+        if flags & WRITE_COUNTER:
+            if self.entry_bit:
+                association["exhausted_bit"] = False
+            association["exhausted"] = False
+        return True
+
+    def state_read(self, index):
+        return pack_word(STATE_FIELDS, self.associations[index])
 
     def build_frame(self, context, state, payload_bytes, f_ctl, parameter):
         iv = state["counter"]
@@ -411,14 +482,14 @@ def payload_beats(data):
 
 def run_case(case):
     """A case is a JSON object with associations (index -> key, spi, salt,
-    counter, next_header, enabled), contexts (index -> fields),
+    counter, next_header, enabled, exhausted_bit), contexts (index -> fields),
     descriptors ([byte_count, exchange, offset]) and beats
     ([tdata, tkeep, tlast]; omitted: payload byte i is i mod 256 of its descriptor)."""
     associations = {}
     for index, a in case["associations"].items():
         associations[int(index)] = new_association(
             bytes.fromhex(a["key"]), a.get("spi", 0), a.get("salt", 0), a.get("counter", 0),
-            a.get("next_header", 50), a.get("enabled", True))
+            a.get("next_header", 50), a.get("enabled", True), a.get("exhausted_bit", False))
     contexts = {int(index): new_context(**c) for index, c in case["contexts"].items()}
     descriptors = [descriptor_word(*d) for d in case["descriptors"]]
     if "beats" in case:
@@ -441,7 +512,8 @@ def main(argv):
     print(f"# tlast_errors {block.tlast_errors} dropped_frames {block.dropped_frames}")
     for index, association in sorted(block.associations.items()):
         print(f"# assoc {index} counter {association['counter']:016x} "
-              f"enabled {int(association['enabled'])} exhausted {int(association['exhausted'])}")
+              f"enabled {int(association['enabled'])} exhausted {int(association['exhausted'])} "
+              f"exhausted_bit {int(association['exhausted_bit'])}")
     for index, context in sorted(block.contexts.items()):
         print(f"# exchange {index} seq_cnt {context['seq_cnt']:04x}")
     return 0

@@ -18,7 +18,7 @@ GCM_CIPHER_15 = bytes.fromhex(
 GCM_AAD_16 = bytes.fromhex("feedfacedeadbeeffeedfacedeadbeefabaddad2")
 
 
-def make_block(payload_counter=0, enabled=True):
+def make_block(payload_counter=0, enabled=True, entry_bit=True):
     key = bytes(range(0x40, 0x60))
     association = model.new_association(key, spi=0x01020304, salt=0xA5A5F00D,
                                         counter=payload_counter, next_header=0x32,
@@ -29,7 +29,7 @@ def make_block(payload_counter=0, enabled=True):
         4: model.new_context(assoc=5, r_ctl=0x01, d_id=0x0A0B0C, s_id=0x040506, type=0x08,
                              seq_id=0x22, seq_cnt=0x0100, ox_id=0x5678, rx_id=0xFFFF),
     }
-    return model.FcTxCrypt({5: association}, contexts)
+    return model.FcTxCrypt({5: association}, contexts, entry_bit=entry_bit)
 
 
 def frame_bytes(words):
@@ -228,6 +228,7 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(association["counter"], 0x0000000300000000)
         self.assertTrue(association["exhausted"])
         self.assertFalse(association["enabled"])
+        self.assertTrue(association["exhausted_bit"])
 
     def test_table_words(self):
         context = model.new_context(assoc=63, d_id=0xABCDEF, seq_cnt=0x1234, reserved=2)
@@ -235,6 +236,157 @@ class BlockTest(unittest.TestCase):
         self.assertEqual((word >> 120) & 0x3F, 63)
         self.assertEqual((word >> 104) & 0xFFFF, 0x1234)
         self.assertEqual(model.unpack_word(model.CONTEXT_FIELDS, word), context)
+
+
+def send(block, count, exchange=3):
+    block.run([model.descriptor_word(40, exchange)] * count, model.payload_beats(bytes(40)) * count)
+
+
+def sequence_numbers(block):
+    return [frame_bytes(f)[28:32].hex() for f in block.frames]
+
+
+def exhausted_block(entry_bit=True):
+    block = make_block(payload_counter=0x00000002FFFFFFFF, entry_bit=entry_bit)
+    send(block, 1)
+    return block
+
+
+def entry_bit(block):
+    return (block.state_read(5) >> 136) & 1
+
+
+class ExhaustedBitTest(unittest.TestCase):
+    def test_entry_layout(self):
+        word = model.pack_word(model.STATE_FIELDS, {"counter": model.MASK64, "exhausted_bit": 1})
+        self.assertEqual(word, (model.MASK64 << 64) | (1 << 136))
+        self.assertEqual(model.unpack_word(model.STATE_FIELDS, 1 << 136)["exhausted_bit"], 1)
+
+    def test_wrap_sets_bit(self):
+        block = make_block(payload_counter=0x00000002FFFFFFFE)
+        send(block, 1)
+        self.assertEqual(entry_bit(block), 0)
+        send(block, 1)
+        self.assertEqual(sequence_numbers(block), ["fffffffe", "ffffffff"])
+        word = block.state_read(5)
+        self.assertEqual((word >> 136) & 1, 1)
+        self.assertEqual((word >> 64) & model.MASK64, 0x0000000300000000)
+        self.assertTrue(block.associations[5]["exhausted"])
+        self.assertFalse(block.associations[5]["enabled"])
+
+    def test_core_reset_keeps_bit(self):
+        block = exhausted_block()
+        before = block.state_read(5)
+        block.core_reset()
+        association = block.associations[5]
+        self.assertFalse(association["exhausted"])
+        self.assertFalse(association["enabled"])
+        self.assertEqual(block.dropped_frames, 0)
+        self.assertEqual(block.state_read(5), before)
+        self.assertEqual(entry_bit(block), 1)
+
+    def test_drop_after_core_reset(self):
+        block = exhausted_block()
+        block.core_reset()
+        self.assertTrue(block.assoc_ctrl(5, True))
+        send(block, 2)
+        self.assertEqual([e[0] for e in block.events], ["frame", "dropped", "dropped"])
+        self.assertEqual(block.dropped_frames, 2)
+        self.assertEqual(sequence_numbers(block), ["ffffffff"])
+        association = block.associations[5]
+        self.assertEqual(association["counter"], 0x0000000300000000)
+        self.assertEqual(block.contexts[3]["seq_cnt"], 0xFFFF)
+        self.assertTrue(association["exhausted"])
+        self.assertFalse(association["enabled"])
+
+    def test_drop_while_disabled_sets_flag(self):
+        block = exhausted_block()
+        block.core_reset()
+        send(block, 1)
+        self.assertEqual(block.dropped_frames, 1)
+        self.assertTrue(block.associations[5]["exhausted"])
+        self.assertFalse(block.assoc_ctrl(5, True))
+
+    def test_enable_refused_after_first_drop(self):
+        block = exhausted_block()
+        self.assertFalse(block.assoc_ctrl(5, True))
+        block.core_reset()
+        self.assertTrue(block.assoc_ctrl(5, True))
+        send(block, 1)
+        self.assertFalse(block.assoc_ctrl(5, True))
+        self.assertFalse(block.associations[5]["enabled"])
+        self.assertTrue(block.assoc_ctrl(5, False))
+
+    def test_other_fields_keep_bit(self):
+        block = exhausted_block()
+        fields = {"spi": 0x0A0B0C0D, "salt": 0x11223344, "next_header": 0x06}
+        flags = model.WRITE_SPI | model.WRITE_SALT | model.WRITE_NEXT_HEADER
+        self.assertTrue(block.state_write(5, flags, model.pack_word(model.STATE_FIELDS, fields)))
+        self.assertTrue(block.key_write(5, bytes(range(0x80, 0xA0))))
+        word = model.unpack_word(model.STATE_FIELDS, block.state_read(5))
+        self.assertEqual(word["exhausted_bit"], 1)
+        self.assertEqual(word["counter"], 0x0000000300000000)
+        self.assertEqual(word["spi"], 0x0A0B0C0D)
+        self.assertTrue(block.associations[5]["exhausted"])
+        block.core_reset()
+        self.assertTrue(block.assoc_ctrl(5, True))
+        send(block, 1)
+        self.assertEqual(block.events[-1][0], "dropped")
+
+    def test_counter_write_clears_bit(self):
+        block = exhausted_block()
+        block.core_reset()
+        self.assertTrue(block.assoc_ctrl(5, True))
+        counter = model.pack_word(model.STATE_FIELDS, {"counter": 0x0000000400000000})
+        self.assertFalse(block.state_write(5, model.WRITE_COUNTER, counter))
+        self.assertEqual(entry_bit(block), 1)
+        self.assertTrue(block.assoc_ctrl(5, False))
+        self.assertTrue(block.state_write(5, model.WRITE_COUNTER, counter))
+        self.assertEqual(entry_bit(block), 0)
+        self.assertFalse(block.associations[5]["exhausted"])
+
+    def test_counter_write_clears_flag(self):
+        block = exhausted_block()
+        counter = model.pack_word(model.STATE_FIELDS, {"counter": 0x0000000400000000})
+        self.assertTrue(block.state_write(5, model.WRITE_COUNTER, counter))
+        self.assertEqual(entry_bit(block), 0)
+        self.assertTrue(block.assoc_ctrl(5, True))
+
+    def test_resume_at_written_counter(self):
+        block = exhausted_block()
+        block.core_reset()
+        new_key = bytes(range(0x80, 0xA0))
+        self.assertTrue(block.key_write(5, new_key))
+        counter = model.pack_word(model.STATE_FIELDS, {"counter": 0x0000000400000000})
+        self.assertTrue(block.state_write(5, model.WRITE_COUNTER, counter))
+        self.assertTrue(block.assoc_ctrl(5, True))
+        send(block, 2)
+        self.assertEqual(sequence_numbers(block), ["ffffffff", "00000000", "00000001"])
+        ivs = [frame_bytes(f)[32:40].hex() for f in block.frames[1:]]
+        self.assertEqual(ivs, ["0000000400000000", "0000000400000001"])
+        self.assertEqual(block.associations[5]["counter"], 0x0000000400000002)
+        self.assertEqual(block.dropped_frames, 0)
+
+        # the frame is sealed under the new key
+        frame = frame_bytes(block.frames[2])
+        cipher = model.cipher_length(40)
+        nonce = bytes.fromhex("a5a5f00d") + frame[32:40]
+        plaintext = model.esp_plaintext(bytes(40), 0x32)
+        ciphertext, tag = model.gcm_encrypt(new_key, nonce, frame[:32], plaintext)
+        self.assertEqual(frame[40:40 + cipher], ciphertext)
+        self.assertEqual(frame[40 + cipher:56 + cipher], tag)
+
+    def test_release_1_1_sequence_number_cycles(self):
+        # The old rule keeps nothing across a core reset, so the association
+        # starts over at sequence number 0 under the same key.
+        block = exhausted_block(entry_bit=False)
+        self.assertEqual(entry_bit(block), 0)
+        block.core_reset()
+        self.assertTrue(block.assoc_ctrl(5, True))
+        send(block, 1)
+        self.assertEqual(sequence_numbers(block), ["ffffffff", "00000000"])
+        self.assertEqual(frame_bytes(block.frames[1])[32:40].hex(), "0000000300000000")
+        self.assertEqual(block.dropped_frames, 0)
 
 
 if __name__ == "__main__":

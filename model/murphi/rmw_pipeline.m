@@ -1,11 +1,12 @@
 -- frame_builder read-modify-write slot, one rule per core cycle.
--- One association shared by two exchanges. The counter runs 0 to LAST_SEQ,
--- where LAST_SEQ stands for sequence number FFFFFFFF, and key generations
--- count KEY_WRITE commands. SEQ_CNT is kept modulo 4. A frame holds the slot
--- for four cycles (context read, state read, decision, write-back). The model
--- leaves out the core reset, the descriptor payload, tlast errors (a discard
--- is a frame that ends without output), HPOW_WRITE, the reads of AHB
--- commands, and fairness of the slot arbitration.
+-- One association shared by two exchanges. The sequence number runs 0 to
+-- LAST_SEQ, where LAST_SEQ stands for FFFFFFFF, and the counter carries one
+-- wrap into its upper half. Key generations count KEY_WRITE commands. SEQ_CNT
+-- is kept modulo 4. A frame holds the slot for four cycles (context read,
+-- state read, decision, emit with write-back). The model leaves out the
+-- descriptor payload, tlast errors (a discard is a frame that ends without
+-- output), HPOW_WRITE, the reads of AHB commands, and fairness of the slot
+-- arbitration.
 
 const
   NX: 2;                                -- exchanges
@@ -13,11 +14,12 @@ const
   NKEY: 2;                              -- key generations
   DEPTH: 2;                             -- frames in flight
   NSEQ: 4;
+  ENTRY_BIT: true;                      -- false gives release 1.1, where bit 136 is reserved
 
 type
   xid_t: 0..NX-1;
-  ctr_t: 0..LAST_SEQ+1;
-  iv_t: 0..LAST_SEQ;
+  ctr_t: 0..2*LAST_SEQ+2;
+  iv_t: 0..2*LAST_SEQ+1;
   seq_t: 0..NSEQ-1;
   kg_t: 0..NKEY-1;
   depth_t: 0..DEPTH;
@@ -34,6 +36,7 @@ type
 var
   -- TABLES
   counter: ctr_t;                       -- u_astate counter
+  exhausted_bit: boolean;               -- u_astate bit 136
   seq_cnt: array [xid_t] of seq_t;      -- u_xctx SEQ_CNT
   enabled: boolean;
   exhausted: boolean;
@@ -46,11 +49,13 @@ var
   desc_left: 0..2;
   cmd: op_t;
   cmd_arg: 0..LAST_SEQ;                 -- counter or exchange
+  cmd_counter: boolean;                 -- STATE_WRITE flags bit 2
   owner: owner_t;
   phase: phase_t;
   slot_x: xid_t;
   ctx_q: seq_t;
   state_q: ctr_t;
+  exhausted_bit_q: boolean;
   enabled_q: boolean;
   exhausted_q: boolean;
   start: boolean;
@@ -60,13 +65,19 @@ var
   expect_counter: ctr_t;
   expect_seq: array [xid_t] of seq_t;
   went_back: boolean;                   -- a counter write went back under these keys
+  sent: boolean;                        -- a frame left since the last counter or key write
+
+function sequence_number(c: ctr_t): iv_t;
+begin
+  return c % (LAST_SEQ+1);
+end;
 
 function in_flight(): boolean;
 begin
   return flight_count > 0;
 end;
 
-function command_allowed(c: 0..6): boolean;
+function command_allowed(c: 0..7): boolean;
 begin
   switch c
   case 0:
@@ -82,7 +93,7 @@ begin
   endswitch;
 end;
 
-procedure take_command(c: 0..6);
+procedure take_command(c: 0..7);
 begin
   switch c
   case 1:
@@ -94,9 +105,13 @@ begin
   case 4, 5:
     cmd := CTX_WRITE;
     cmd_arg := c-4;
+  case 6:
+    cmd := STATE_WRITE;
+    cmd_counter := true;
+    cmd_arg := 0;
   else
     cmd := STATE_WRITE;
-    cmd_arg := c-6;
+    cmd_counter := false;
   endswitch;
 end;
 
@@ -107,6 +122,7 @@ begin
   undefine slot_x;
   undefine ctx_q;
   undefine state_q;
+  undefine exhausted_bit_q;
   undefine enabled_q;
   undefine exhausted_q;
   undefine start;
@@ -116,6 +132,7 @@ procedure end_command();
 begin
   cmd := OP_NONE;
   undefine cmd_arg;
+  undefine cmd_counter;
   free_slot();
 end;
 
@@ -162,30 +179,36 @@ begin
     phase := 1;
   case 1:
     state_q := counter;
+    exhausted_bit_q := exhausted_bit;
     enabled_q := enabled;
     exhausted_q := exhausted;
     phase := 2;
   case 2:
-    start := enabled_q & !exhausted_q;
+    start := enabled_q & !exhausted_q & !(ENTRY_BIT & exhausted_bit_q);
+    phase := 3;
+  case 3:
+    -- The record and the write-back leave on the same edge, so a core reset
+    -- either stops both or neither.
     if start then
       assert state_q = expect_counter "counter update lost";
       assert ctx_q = expect_seq[slot_x] "SEQ_CNT update lost";
-      assert state_q <= LAST_SEQ "frame started past the last sequence number";
       assert !used[key_gen][state_q] | went_back "key and IV used twice";
       used[key_gen][state_q] := true;
       expect_counter := state_q + 1;
       expect_seq[slot_x] := (ctx_q + 1) % NSEQ;
-    endif;
-    phase := 3;
-  case 3:
-    if start then
+      sent := true;
+
       counter := state_q + 1;
       seq_cnt[slot_x] := (ctx_q + 1) % NSEQ;
-      if state_q = LAST_SEQ then
+      if sequence_number(state_q) = LAST_SEQ then
+        exhausted_bit := ENTRY_BIT;
         exhausted := true;
         enabled := false;
       endif;
       push_frame(slot_x);
+    elsif ENTRY_BIT & exhausted_bit_q then
+      exhausted := true;
+      enabled := false;
     endif;
     free_slot();
   endswitch;
@@ -199,6 +222,7 @@ begin
     if !enabled & !in_flight() then
       key_gen := key_gen + 1;
       went_back := false;
+      sent := false;
     endif;
     end_command();
   case ASSOC_ON:
@@ -214,25 +238,33 @@ begin
     expect_seq[cmd_arg] := 0;
     end_command();
   case STATE_WRITE:
-    -- read, merge the counter field, write
+    -- read, merge, write
     switch phase
     case 0:
       if enabled | in_flight() then
         end_command();
       else
         state_q := counter;
-        expect_counter := cmd_arg;
-        if exists v: iv_t do v >= cmd_arg & used[key_gen][v] end then
-          went_back := true;
-        endif;
+        exhausted_bit_q := exhausted_bit;
         phase := 1;
       endif;
     case 1:
-      state_q := cmd_arg;
+      if cmd_counter then
+        state_q := cmd_arg;
+        exhausted_bit_q := exhausted_bit_q & !ENTRY_BIT;
+      endif;
       phase := 2;
     else
+      if cmd_counter then
+        if exists v: iv_t do v >= state_q & used[key_gen][v] end then
+          went_back := true;
+        endif;
+        expect_counter := state_q;
+        sent := false;
+        exhausted := false;
+      endif;
       counter := state_q;
-      exhausted := false;
+      exhausted_bit := exhausted_bit_q;
       end_command();
     endswitch;
   endswitch;
@@ -241,6 +273,7 @@ end;
 startstate
 begin
   counter := 0;
+  exhausted_bit := false;
   for x: xid_t do
     seq_cnt[x] := 0;
     expect_seq[x] := 0;
@@ -256,6 +289,7 @@ begin
   desc_left := 0;
   cmd := OP_NONE;
   undefine cmd_arg;
+  undefine cmd_counter;
   free_slot();
   for k: kg_t do
     for v: iv_t do
@@ -264,12 +298,13 @@ begin
   endfor;
   expect_counter := 0;
   went_back := false;
+  sent := false;
 end;
 
 -- One core cycle. Inputs: a descriptor (exchange, one or two frames), an AHB
 -- command, the oldest frame ending, and which of a waiting command and a
 -- waiting frame start takes the free slot.
-ruleset desc_in: 0..2*NX; cmd_in: 0..6; done: boolean; command_first: boolean do
+ruleset desc_in: 0..2*NX; cmd_in: 0..7; done: boolean; command_first: boolean do
   rule "cycle"
     (desc_in = 0 | desc_left = 0)
     & (cmd_in = 0 | cmd = OP_NONE)
@@ -317,6 +352,22 @@ ruleset desc_in: 0..2*NX; cmd_in: 0..6; done: boolean; command_first: boolean do
   end;
 end;
 
+-- CORE RESET
+-- Clears the flags and all work in progress. The RAMs keep the counter,
+-- bit 136, SEQ_CNT and the keys.
+rule "core reset"
+begin
+  enabled := false;
+  exhausted := false;
+  for i: slot_t do
+    undefine flight[i];
+  endfor;
+  flight_count := 0;
+  undefine desc_x;
+  desc_left := 0;
+  end_command();
+end;
+
 -- CHECKS
 
 
@@ -327,6 +378,9 @@ invariant "keys of a frame in flight never change"
 
 invariant "exhausted association is never enabled"
   exhausted -> !enabled;
+
+invariant "sequence number never returns to 0 under one key without a counter write"
+  owner = FRAME & phase = 3 & start & sent -> sequence_number(state_q) != 0;
 
 liveness "every descriptor, command and frame ends"
   desc_left = 0 & cmd = OP_NONE & owner = NOBODY & flight_count = 0;
