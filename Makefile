@@ -34,9 +34,10 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS with the ECO round, the signoff command on every check,
-# and the project's own checks with their bad inputs
-signoff: final
+# From a clean checkout: release 1.1's block rebuilt from its release commit, the functional
+# patch on it to GDS, the signoff command on every check, and the project's own checks with
+# their bad inputs
+signoff: patch
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION

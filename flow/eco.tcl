@@ -382,21 +382,6 @@ dict for {inst_name entry} $clock_swaps {
     replace_cell [get_cells $inst_name] [lindex $entry 0]
 }
 
-# Every trunk net still has its wire, or the round stops before it routes
-proc fc::eco_trunk_wired {block trunk when} {
-    set lost {}
-    dict for {name -} $trunk {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            lappend lost $name
-        }
-    }
-    if {[llength $lost]} {
-        error "eco: [llength $lost] trunk nets have no wire $when, such as [lindex $lost 0]"
-    }
-    puts "eco: every trunk net has its wire $when ([dict size $trunk] nets)"
-}
-
 # REPAIR ROUND
 # Only a block that misses setup or hold, or has weak bus drivers, slew steps or clock swaps,
 # is touched. New and resized cells are placed with the others locked, the nets whose pins moved lose their wires, and the

@@ -26,6 +26,21 @@ proc fc::trunk_nets {} {
     return $names
 }
 
+# Every trunk net still has its wire, or the round stops before it routes
+proc fc::eco_trunk_wired {block trunk when} {
+    set lost {}
+    dict for {name -} $trunk {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "eco: [llength $lost] trunk nets have no wire $when, such as [lindex $lost 0]"
+    }
+    puts "eco: every trunk net has its wire $when ([dict size $trunk] nets)"
+}
+
 # SPLIT WIRES ON PINS
 # The main route leaves a wire in two pieces where it crossed a boundary of its first pass's
 # workers (every 7 gcells), the second piece starting with no extension. The round's first pass

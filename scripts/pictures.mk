@@ -5,7 +5,7 @@ PICTURES         ?= $(FLOW_WORK)
 PICTURES_THREADS ?= 2
 PICTURES_RUN      = openroad -no_init -no_splash -threads $(PICTURES_THREADS) -exit
 
-.PHONY: floorplan-picture trunk-picture
+.PHONY: floorplan-picture trunk-picture patch-picture
 
 floorplan-picture:
 	@mkdir -p $(PICTURES)
@@ -21,3 +21,10 @@ trunk-picture:
 	grep -q '^check_rules: ' $(PICTURES)/clock_trunk_rules.log && test -s $(PICTURES)/clock_trunk_segments.txt
 	$(PICTURES_RUN) -python scripts/trunk_image.py $(FLOW_RESULTS)/6_final.odb $(PICTURES)/clock_trunk_segments.txt \
 		$(PICTURES)/clock_trunk.png
+
+# The functional patch on the floorplan: its cells, the start cells it removed and the nets it
+# routed again
+patch-picture:
+	@mkdir -p $(PICTURES)
+	$(PICTURES_RUN) -python scripts/patch_image.py $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb \
+		$(PATCH_WORK)/patch_nets_all.txt $(PICTURES)/patch.png

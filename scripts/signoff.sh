@@ -17,8 +17,9 @@ pending_row() {
     grep -qE "^$1[[:space:]]" "$PENDING"
 }
 
-# ECO ROUND
-cat "$RESULTS/5_4_eco.done" 2>/dev/null || echo "eco: no record of the round"
+# FUNCTIONAL ECO
+cat "$BUILD/start/start.sha256" 2>/dev/null || echo "start: no checksum of the start database"
+grep -E '^(changed endpoints|cells|nets)' "$BUILD/flow/patch/patch_report.txt" 2>/dev/null || echo "patch: no report"
 
 # HAND-OFF VIEWS
 # Built before the command, whose rebuilt check compares them with the committed ones

@@ -1,4 +1,4 @@
-include = "signoff/fc_tx_crypt.limits.toml"
+include = ["signoff/fc_tx_crypt.limits.toml", "signoff/fc_tx_crypt.frozen.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,15 @@ patience = 4
 synth = "build/flow/results/asap7/fc_tx_crypt/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fc_tx_crypt/base/6_final.odb"
 gds = "build/flow/results/asap7/fc_tx_crypt/base/6_final.gds"
+
+# FUNCTIONAL ECO
+# Release 1.1's block, rebuilt from its release commit, is the start. The patch adds and removes
+# gates only, so the ports, pins, outline, clock tree and every placed cell of the start stay.
+# The cells it removed are listed in the generated fc_tx_crypt.frozen.toml.
+[frozen]
+start = "build/start/build/flow/results/asap7/fc_tx_crypt/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the patch's gates left driving nothing after its cones were copied in are removed (flow/patch_cones.py)"
 
 # EXTRA BENCH RUNS
 # design.json already holds the twelve runs a bench may have.

@@ -1,0 +1,117 @@
+# TIMING OF THE PATCH
+# The routed patch is timed on its extracted wires at both corners. Where it misses setup, hold
+# or slew, repair_timing and repair_design mend it. They act only on endpoints and nets that
+# miss, and the start met every target with margin (release 1.1: setup +16.8 ps, hold +7.2 ps),
+# so what misses here is the patch's. New and resized cells are then placed with the rest
+# locked, and the nets whose pins changed are routed again, as in the patch route.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design patch_route.odb start.sdc
+source $::env(FC_FLOW)/plan.tcl
+source $::env(FC_FLOW)/padding.tcl
+source $::env(FC_FLOW)/eco_route.tcl
+set block [ord::get_db_block]
+
+read_spef $::env(RESULTS_DIR)/patch_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(FC_FLOW)/fc_tx_crypt.sdc
+set_propagated_clock [all_clocks]
+
+proc fc::patch_report {label} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    puts [format "patch_timing: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
+        $label $setup $hold $slew $cap]
+    return [list $setup $hold $slew $cap]
+}
+lassign [fc::patch_report "routed patch"] setup hold slew cap
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
+close $handle
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0} {
+    puts "patch_timing: no repair"
+    orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
+    exit
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+# Start cells are not resized, so that none of them moves: the repair sizes the patch's own
+# cells and inserts buffers
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match patch_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+global_route -start_incremental
+if {$slew || $cap} {
+    repair_design -verbose
+}
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+unset_dont_use [get_lib_cells HB*]
+if {$hold < 0} {
+    repair_timing -hold -hold_margin 0 -verbose
+}
+fc::patch_report "after repair, before routing"
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+set fresh {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst isPlaced]} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend fresh $inst
+        puts "patch_timing: [expr {[dict exists $before $name] ? {resized} : {new}}] $name [[$inst getMaster] getName]"
+    }
+}
+if {[llength $fresh]} {
+    set_placement_padding -instances [lmap inst $fresh {get_cells [$inst getName]}] -left 1 -right 1
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set touched {}
+foreach inst $fresh {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set trunk [fc::trunk_nets]
+dict for {name net} $touched {
+    if {[dict exists $trunk $name]} {
+        error "patch_timing: trunk net $name would lose its FIXED wire"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "patch_timing: [llength $fresh] new or resized cells, [dict size $touched] nets routed again"
+set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+global_route -end_incremental -allow_congestion
+fc::eco_trunk_wired $block $trunk "after the incremental global route"
+fc::eco_route
+orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
