@@ -37,7 +37,7 @@ clean:
 # From a clean checkout: release 1.1's block rebuilt from its release commit, the functional
 # patch on it to GDS, the signoff command on every check, and the project's own checks with
 # their bad inputs
-signoff: patch
+signoff: frozen-except
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION

@@ -26,5 +26,6 @@ foreach name $names {
     }
 }
 puts "patch_route_retry: wires of $cleared of [llength $names] listed nets cleared"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 fc::eco_route
 orfs_write_db $::env(RESULTS_DIR)/patch_route.odb

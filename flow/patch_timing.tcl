@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 -clock M6-M7
 global_route -start_incremental
 if {$slew || $cap} {
     repair_design -verbose
@@ -113,5 +115,6 @@ puts $handle [join [dict keys $touched] \n]
 close $handle
 global_route -end_incremental -allow_congestion
 fc::eco_trunk_wired $block $trunk "after the incremental global route"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 fc::eco_route
 orfs_write_db $::env(RESULTS_DIR)/patch_final.odb

@@ -7,7 +7,10 @@ median of its layers' bounding-box centres; two cuts of one draw could fall into
 count may be low. A folder without cuts, or a cut without such shapes, stops the
 script with an error. Run with $PYTHON_EXE, which has the klayout module.
 
-usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]
+With --need CELLS (lines of 'column row'), it also lists the cells of CELLS that no draw
+judged, and exits 1 while any is left.
+
+usage: drc_windows.py [--need CELLS] DRC_FOLDER [DRC_FOLDER ...]
 """
 import glob
 import statistics
@@ -40,10 +43,17 @@ def centre(path):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    need = None
+    if arguments[:1] == ["--need"]:
+        need = {tuple(int(v) for v in line.split()) for line in open(arguments[1]) if line.strip()}
+        if not need:
+            sys.exit(f"drc_windows: no cells in {arguments[1]}")
+        arguments = arguments[2:]
+    if not arguments:
         sys.exit(__doc__)
     seen = set()
-    for folder in sys.argv[1:]:
+    for folder in arguments:
         cuts = sorted(glob.glob(f"{folder}/window*.gds"))
         if not cuts:
             sys.exit(f"drc_windows: no window*.gds in {folder}")
@@ -54,6 +64,12 @@ def main():
         new = len(cells - seen)
         seen |= cells
         print(f"{folder}: {len(cuts)} cuts, {len(cells)} grid cells, {new} new, {len(seen)} in all")
+    if need is not None:
+        left = sorted(need - seen)
+        print(f"needed: {len(need)} grid cells, {len(need) - len(left)} judged, {len(left)} not: "
+              + " ".join(f"({i},{j})" for i, j in left))
+        if left:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

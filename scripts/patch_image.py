@@ -1,4 +1,5 @@
-# Usage: openroad -no_init -no_splash -exit -python scripts/patch_image.py START.odb FINAL.odb NETS.txt OUT.png
+# Usage: openroad -no_init -no_splash -exit -python scripts/patch_image.py START.odb FINAL.odb NETS.txt OUT.png WINDOWS.txt
+# WINDOWS.txt lists the cells of scripts/drc_windows.py's grid that hold a patch cell or wire.
 import os
 import sys
 
@@ -12,7 +13,9 @@ WIDTH = 1600
 TEXT = 2.2
 MARK = 0.9
 
-start_path, final_path, nets_path, picture_path = sys.argv[1:5]
+start_path, final_path, nets_path, picture_path, windows_path = sys.argv[1:6]
+GRID = (27, 17)
+windows = set()
 blocks = []
 for path in (start_path, final_path):
     database = odb.dbDatabase.create()
@@ -31,6 +34,13 @@ def is_fill(inst):
 
 
 die = microns(final.getDieArea())
+
+
+def mark_windows(x1, y1, x2, y2):
+    step_x, step_y = die[2] / GRID[0], die[3] / GRID[1]
+    for i in range(int(x1 / step_x), min(int(x2 / step_x), GRID[0] - 1) + 1):
+        for j in range(int(y1 / step_y), min(int(y2 / step_y), GRID[1] - 1) + 1):
+            windows.add((i, j))
 start_cells = {inst.getName(): inst for inst in start.getInsts() if not is_fill(inst)}
 final_cells = {inst.getName(): inst for inst in final.getInsts() if not is_fill(inst)}
 added = [final_cells[name] for name in final_cells if name not in start_cells]
@@ -73,6 +83,7 @@ for net in nets:
         x1, y1, x2, y2 = microns(shape.getBox())
         length += max(x2 - x1, y2 - y1)
         picture.box(wire_layer, x1, y1, x2, y2)
+        mark_windows(x1, y1, x2, y2)
 
 # CELLS
 for layer, cells in ((removed_layer, removed), (resized_layer, resized), (added_layer, added)):
@@ -80,6 +91,8 @@ for layer, cells in ((removed_layer, removed), (resized_layer, resized), (added_
         x1, y1, x2, y2 = microns(inst.getBBox())
         x, y = (x1 + x2) / 2, (y1 + y2) / 2
         picture.box(layer, x - MARK, y - MARK, x + MARK, y + MARK)
+        if layer is not removed_layer:
+            mark_windows(x1, y1, x2, y2)
 
 # LEGEND
 entries = [(added_layer, f"{len(added)} cells added"), (resized_layer, f"{len(resized)} start cells resized"),
@@ -97,5 +110,8 @@ top -= 4.5
 picture.text(text_layer, f"functional patch in {os.path.basename(final_path)} against {os.path.basename(start_path)}",
              die[0], top, TEXT)
 height = picture.save(picture_path, kdb.DBox(die[0] - 3, top - 3, die[2] + 3, die[3] + 3), WIDTH)
+with open(windows_path, "w") as handle:
+    handle.write("".join(f"{i} {j}\n" for i, j in sorted(windows)))
+print(f"patch_image: {len(windows)} grid cells hold the patch ({windows_path})")
 print(f"patch_image: {picture_path}, {WIDTH} x {height}, {len(added)} added, {len(resized)} resized, "
       f"{len(removed)} removed, {len(nets)} nets, {length:.0f} um of wire")

@@ -27,4 +27,4 @@ trunk-picture:
 patch-picture:
 	@mkdir -p $(PICTURES)
 	$(PICTURES_RUN) -python scripts/patch_image.py $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb \
-		$(PATCH_WORK)/patch_nets_all.txt $(PICTURES)/patch.png
+		$(PATCH_WORK)/patch_nets_all.txt $(PICTURES)/patch.png $(PICTURES)/patch_windows.txt
