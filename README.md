@@ -79,6 +79,29 @@ FF; port-register skew at SS lost 2.3 ps, slew at SS 3.1 ps and core-clock
 skew at SS 0.4 ps, each within its limit. runs/run_22_trunk_release.rst
 explains each change from its path.
 
+## Release 1.2 (functional ECO, in progress)
+
+Release 1.2 changes the function once after the RTL freeze, for design review
+row 5: an exhausted association now stays exhausted through a core reset.
+Up to release 1.1 a core reset cleared the exhausted flag, so an enable
+without a counter write restarted the ESP sequence number at 0 under the same
+key, which IP Encapsulating Security Payload (RFC 4303), section 3.3.3,
+forbids. frame_builder now keeps an exhausted bit in bit 136 of the
+association state, which the reset does not clear; a frame start that reads
+it is dropped and counted and sets the flag again, and only a counter write
+clears it (interface document, association state). The reference model, the
+rmw_pipeline model (now with core reset, and a variant with release 1.1's
+rule that must fail) and +test=exhaust_reset state and test the rule; the
+test fails on release 1.1's RTL (runs/exhaust_reset_release_1_1.txt).
+
+The layout is release 1.1's block with a patch, built by `make signoff` in
+scripted stages (doc/plan.rst, "Functional ECO"): release 1.1's block is
+rebuilt from its release commit in build/start, the new RTL is synthesized,
+the changed registers' cones are copied in (878 cells added, 773 removed,
+1,569 nets routed again), and sign-off judges the result with [frozen]
+against the start. runs/run_24_functional_eco.rst records run 24, the first
+such build.
+
 ## Release 1.1
 
 Release 1.1 is the block of run 22. Its release commit is 07f2225: a
@@ -186,8 +209,11 @@ Other targets:
 | `make cts`, `make grt`, `make trunk`, `make route` | Clock tree, global routing, the trunk stage (the non-leaf core_clk nets routed alone on M6 and M7 and written in as FIXED wires, flow/trunk.sh) and detailed routing, each route followed by the trunk comparison |
 | `make layout-picture` | Picture of the final GDS (scripts/gds_image.py, KLayout) |
 | `make floorplan-picture`, `make trunk-picture` | Floorplan picture and core_clk trunk picture of the final database (scripts/floorplan_image.py, scripts/trunk_image.py; the trunk picture marks rule 2's segments from check_rules.tcl with FC_SEGMENTS) |
-| `make eco`, `make final` | ECO round on the routed block (flow/eco.tcl), then fill, GDS and the final database |
-| `make signoff` | From a clean checkout: the flow to GDS, `signoff run` on every check (recorded in runs/signoff.csv), and the own checks below with their bad inputs (scripts/signoff.sh) |
+| `make eco`, `make final` | (full flow) ECO round on the routed block (flow/eco.tcl), then fill, GDS and the final database; a failed round stops the flow, and a round is redone when its inputs change in content |
+| `make start` | Release 1.1's block rebuilt from its release commit (07f2225) by its own make, in build/start |
+| `make patch` | The new RTL's synthesis and the functional patch on the start, to the final database and GDS (flow/patch.sh, one content-keyed stage each) |
+| `make frozen-except`, `make patch-picture` | The start cells that the patch removed, for [frozen] (signoff/fc_tx_crypt.frozen.toml, generated), and the patch on the floorplan |
+| `make signoff` | From a clean checkout: the start, the patch to GDS, `signoff run` on every check (recorded in runs/signoff.csv), and the own checks below with their bad inputs (scripts/signoff.sh) |
 | `make four-state`, `make scan-shift` | Four-state reset check (Icarus) on the RTL, shift through all 16 chains of the placed netlist |
 | `make check-rules`, `make check-skew`, `make check-vt`, `make check-utilization` | The three manufacturability rules, core-clock skew at SS and FF over flops and macro clock pins, SLVT share, and utilization at synthesis and on the final layout |
 | `make check-own-tests`, `*-bad` targets | Each own check on its bad input, where it must fail |
