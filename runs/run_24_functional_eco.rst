@@ -71,3 +71,42 @@ copied too.
 
 The placement legalized all 878 cells with every start cell locked (largest
 move from the seed 23.8 um, on the development copy of the same patch).
+
+Route
+-----
+
+Only the 1,569 nets whose pins changed lost their wires. The first attempt
+(flow/patch_route.tcl) gave the incremental global route 75 mm of guides for
+them, and the detailed route went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Attempt
+     - Violations after iterations 0 and 1
+     - End
+   * - 1
+     - 16,197, then 4,212
+     - DRT-1231 in iteration 2 on u_frame_merge.u_entry_queue.g_gated.g_entry[1].value[125] SE (net8401)
+   * - 2 (net8401 cleared)
+     - 16,213, then 4,205
+     - DRT-1231 in iteration 2 on u_frame_builder.ctx_word[73] SI (_002109_)
+   * - 3 (both cleared)
+     - see below
+     -
+
+Iteration 0 left 694,171 um of wire, against 630,300 um in release 1.1's
+block. The violations sit on every layer from M2 to M7, shorts on M6 the most
+(3,174): the patch's nets run long, since many of them join the new cones to
+the state RAM's outputs and to registers across frame_builder. Both stops were
+on scan pins of untouched registers next to new cells, the same kind of stop
+as runs 15 to 19 (doc/plan.rst, "ECO round"). Each attempt starts again from
+the global route, so an attempt costs about 25 minutes.
+
+A development copy of the same patch, routed beside the start build, was
+killed by the kernel when the two runs together passed the machine's 48 GB.
+Its first version had given the 878 new nets no guides at all (the
+incremental global route reroutes only nets that change while it runs), and
+its detailed route left 44,404 violations after iteration 0; flow/patch_route.tcl
+now makes every patch net again after the incremental route starts.
