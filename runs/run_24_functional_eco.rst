@@ -93,8 +93,8 @@ them, and the detailed route went:
      - 16,213, then 4,205
      - DRT-1231 in iteration 2 on u_frame_builder.ctx_word[73] SI (_002109_)
    * - 3 (both cleared)
-     - see below
-     -
+     - 16,215, then 4,245
+     - passed iteration 2 with 3,032 violations; still routing at 20:08, when this record was written
 
 Iteration 0 left 694,171 um of wire, against 630,300 um in release 1.1's
 block. The violations sit on every layer from M2 to M7, shorts on M6 the most
@@ -110,3 +110,24 @@ Its first version had given the 878 new nets no guides at all (the
 incremental global route reroutes only nets that change while it runs), and
 its detailed route left 44,404 violations after iteration 0; flow/patch_route.tcl
 now makes every patch net again after the incremental route starts.
+
+Not reached
+-----------
+
+The route was still in its third attempt when the work was landed, so the
+timing stage, the finish, the views, the sign-off, the own checks, the release
+run and the DRC draws of the patched block did not run. No figure of release
+1.2's layout exists. Release 1.1 stands.
+
+What we would change before the next run:
+
+- Shrink the patch. 120 of the 299 endpoints (state_word bits 255 to 136)
+  differ from the start only outside the slot state's one-hot codes. With that
+  invariant proved (the slot state machine's register bits are one-hot from
+  reset) and given to z3 as an assumption, their cones and most of the long
+  nets to the state RAM's outputs would stay as they are.
+- Clear, before the detailed route, the wires of the nets on the scan pins of
+  registers beside new cells, which is where the three attempts stopped or
+  would stop, so that one attempt suffices.
+- Never run two full detailed routes side by side on this machine: together
+  they passed 48 GB.

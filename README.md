@@ -17,6 +17,13 @@ command of `make layout-picture`).
 
 ## Status
 
+Release 1.1 below is the signed-off block. Release 1.2, the functional ECO
+for the exhausted bit (section below), has its specification, models, bench,
+RTL and scripted patch stages in place, but is not signed off: run 24's patch
+route had not converged when this was written (runs/run_24_functional_eco.rst),
+so no sign-off, release run or DRC of the patched block exists yet, and
+views/ still holds release 1.1's timing models.
+
 Release 1.1 is the block of run 22, signed off with all three
 manufacturability rules met. Run 22 is `make signoff THREADS=8
 FLOW_THREADS=8` on a clean clone with an empty build folder, in three steps
