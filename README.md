@@ -109,6 +109,25 @@ the changed registers' cones are copied in (878 cells added, 773 removed,
 against the start. runs/run_24_functional_eco.rst records run 24, the first
 such build.
 
+Weaknesses of the rule and its tests, found by the bench, the models and by
+reasoning, left as they are:
+
+- After a core reset an exhausted association looks healthy until its first
+  frame start: the enable is accepted and STATUS_READ shows it not exhausted.
+  Only STATE_READ bit 136 shows it beforehand.
+- Any counter write clears the bit, also one that writes back the same or a
+  lower counter under the same key; moving the counter forward and rekeying
+  stay software rules.
+- In a state never written since power-up bit 136 is undefined, so frames of
+  an association enabled before its first counter write are dropped or sent
+  depending on the RAM's power-up contents.
+- One dropped-frame count serves every cause of a drop.
+- The state RAM's enables are not held off by scan_en, so after a scan test
+  the states, bit 136 among them, must be written again.
+- The bench checks bit 136 only when the counter read back equals its model's.
+  The mutant draw placed no mutant in the new logic; ten hand-made mutants of
+  it were all caught by +test=exhaust_reset, outside the sign-off's check.
+
 ## Release 1.1
 
 Release 1.1 is the block of run 22. Its release commit is 07f2225: a
