@@ -8,13 +8,13 @@ receive DMA bus passes through the block from south to north. Each copy is a
 hard block with its own clock trees, power grid and scan chains. The ports and
 their behaviour are specified in the interface document.
 
-Release 1.2 is a functional ECO on release 1.1's block: an exhausted
-association now stays exhausted through a core reset (interface document,
-association state). The patch adds and removes gates inside the block only.
-The abstract (views/fc_tx_crypt.lef), the pins, the outline, the supplies and
-the clock tree are release 1.1's, so the top level takes the new timing
-models (views/fc_tx_crypt_ss.lib and views/fc_tx_crypt_ff.lib) and nothing
-else. The figures below are release 1.1's unless a row names run 24.
+Release 1.2, not yet signed off, is a functional ECO on release 1.1's block:
+an exhausted association now stays exhausted through a core reset (interface
+document, association state). The patch adds and removes gates inside the
+block only. The abstract (views/fc_tx_crypt.lef), the pins, the outline, the
+supplies and the clock tree are release 1.1's, so the top level takes the new
+timing models (views/fc_tx_crypt_ss.lib and views/fc_tx_crypt_ff.lib) and
+nothing else. The figures below are release 1.1's unless a row names run 24.
 
 Outline
 -------
