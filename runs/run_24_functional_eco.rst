@@ -94,7 +94,7 @@ them, and the detailed route went:
      - DRT-1231 in iteration 2 on u_frame_builder.ctx_word[73] SI (_002109_)
    * - 3 (both cleared)
      - 16,215, then 4,245
-     - passed iteration 2 with 3,032 violations; still routing at 20:08, when this record was written
+     - iterations 2 to 5: 3,032, 2,223, 1,929, 1,902 violations; still routing at 20:29, when this record was written, and no longer converging fast
 
 Iteration 0 left 694,171 um of wire, against 630,300 um in release 1.1's
 block. The violations sit on every layer from M2 to M7, shorts on M6 the most
