@@ -115,7 +115,10 @@ proc fc::eco_route {} {
             [fc::um $x] [fc::um $y]]
     }
     puts "eco: [dict size $split] nets split on a pin at a worker boundary"
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+    # The route ends before iteration 22: from iteration 23 on the router rips up wires near a
+    # marker without regard to FIXED, which the trunk-held check forbids, so a route that has not
+    # converged by then fails here with its violations counted instead of running to iteration 64
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 22 -verbose 1} message]} {
         # A route that leaves any violation fails the round instead of writing its database
         set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
         set violations [regexp -all {violation type:} [read $handle]]

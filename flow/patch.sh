@@ -82,11 +82,17 @@ route() {
     rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_route.odb"
     FC_PATCH_NETS=$PATCH/patch_nets.txt FC_ECO_LOG=$LOGS/patch_route.log \
         orfs run RUN_SCRIPT=$PWD/flow/patch_route.tcl RUN_LOG_NAME_STEM=patch_route > "$LOGS/patch_route.out" 2>&1 && return 0
-    for attempt in 2 3; do
+    retry patch_route patch_grt.odb patch_route.odb
+}
+# retry STEM FROM TO: attempts 2 to 4 of a route from database FROM to TO, each in a session of
+# its own, while the attempt before listed nets to clear
+retry() {
+    local stem=$1 from=$2 to=$3
+    for attempt in 2 3 4; do
         [ -f "$PATCH/5_4_eco_clear.txt" ] || return 1
-        FC_PATCH_NETS=$PATCH/patch_nets.txt FC_ECO_LOG=$LOGS/patch_route_retry$attempt.log \
-            orfs run RUN_SCRIPT=$PWD/flow/patch_route_retry.tcl RUN_LOG_NAME_STEM=patch_route_retry$attempt \
-            > "$LOGS/patch_route_retry$attempt.out" 2>&1 && return 0
+        FC_RETRY_FROM=$from FC_RETRY_TO=$to FC_ECO_LOG=$LOGS/${stem}_retry$attempt.log \
+            orfs run RUN_SCRIPT=$PWD/flow/patch_route_retry.tcl RUN_LOG_NAME_STEM=${stem}_retry$attempt \
+            > "$LOGS/${stem}_retry$attempt.out" 2>&1 && return 0
     done
     return 1
 }
@@ -108,11 +114,14 @@ stage held "flow/trunk_compare.py $PATCH/patch_route.odb $START/5_1_grt.odb" "$L
 
 # TIMING OF THE PATCH
 timing() {
-    orfs run RUN_SCRIPT=$PWD/flow/patch_extract.tcl RUN_LOG_NAME_STEM=patch_extract > "$LOGS/patch_extract.out" 2>&1 &&
+    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_final.odb" "$PATCH/patch_timing_grt.odb"
+    orfs run RUN_SCRIPT=$PWD/flow/patch_extract.tcl RUN_LOG_NAME_STEM=patch_extract > "$LOGS/patch_extract.out" 2>&1 || return 1
     FC_ECO_LOG=$LOGS/patch_timing.log \
-        orfs run RUN_SCRIPT=$PWD/flow/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing > "$LOGS/patch_timing.out" 2>&1
+        orfs run RUN_SCRIPT=$PWD/flow/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing > "$LOGS/patch_timing.out" 2>&1 && return 0
+    [ -f "$PATCH/patch_timing_grt.odb" ] || return 1
+    retry patch_timing patch_timing_grt.odb patch_final.odb
 }
-stage timing "flow/patch_extract.tcl flow/patch_timing.tcl flow/eco_route.tcl $PATCH/patch_route.odb" "$PATCH/patch_final.odb $PATCH/patch_timing_nets.txt" timing
+stage timing "flow/patch_extract.tcl flow/patch_timing.tcl flow/patch_route_retry.tcl flow/eco_route.tcl $PATCH/patch_route.odb" "$PATCH/patch_final.odb $PATCH/patch_timing_nets.txt" timing
 
 # FINISH
 # The patched block stands in for 5_route.odb, and the flow's last stage fills it, reports it and

@@ -1,7 +1,9 @@
-# A further detailed-route attempt of the patch route, from its global route, with the wires of
-# the nets that the earlier attempts listed cleared too (eco_route.tcl)
+# A further detailed-route attempt of the patch route or of the timing stage's route, from the
+# database written before its first attempt (FC_RETRY_FROM) to the one that the stage writes
+# (FC_RETRY_TO), with the wires of the nets that the earlier attempts listed cleared too
+# (eco_route.tcl)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design patch_grt.odb start.sdc
+load_design $::env(FC_RETRY_FROM) start.sdc
 source $::env(FC_FLOW)/plan.tcl
 source $::env(FC_FLOW)/padding.tcl
 source $::env(FC_FLOW)/eco_route.tcl
@@ -28,4 +30,4 @@ foreach name $names {
 puts "patch_route_retry: wires of $cleared of [llength $names] listed nets cleared"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 fc::eco_route
-orfs_write_db $::env(RESULTS_DIR)/patch_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(FC_RETRY_TO)

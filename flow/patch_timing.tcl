@@ -116,5 +116,7 @@ close $handle
 global_route -end_incremental -allow_congestion
 fc::eco_trunk_wired $block $trunk "after the incremental global route"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+# A further attempt starts from here (patch_route_retry.tcl)
+orfs_write_db $::env(RESULTS_DIR)/patch_timing_grt.odb
 fc::eco_route
 orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
