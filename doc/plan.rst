@@ -1091,17 +1091,29 @@ content of its inputs or scripts changes.
   from the start where their driver still stands under its synthesized name.
   The start's gates left driving nothing are removed.
 - Placement (flow/patch_place.tcl). Fillers are taken out and every start
-  cell is LOCKED. Each new cell is seeded at the mean of the cells on its
-  nets and legalized by the detailed placer, with the flow's padding and one
-  site more, as the ECO round's cells get.
+  cell is LOCKED. Each new cell is seeded at the weighted mean of its nets'
+  centres, a net weighing 1/(pins - 1) as in a quadratic placement with star
+  nets, and nets of more than 30 pins pulling only a cell that has no other
+  net; twenty passes settle cones whose cells feed each other. The new cells
+  are then legalized by the detailed placer, with the flow's padding and one
+  site more, as the ECO round's cells get. A plain mean of every pin on a
+  cell's nets let one scan-enable or select net of 60 pins outweigh the
+  register that a cone drives: run 24's patch nets came to 63.8 mm of
+  half-perimeter, and the first pass of their detailed route left 16,197
+  violations, crowded round the state RAM's outputs. With the weights they
+  come to 15.8 mm, and the first pass leaves 3,505 (development route on run
+  24's start, at 8 threads).
 - Route (flow/patch_route.tcl). Only the nets whose pins the patch changed
   lose their wires, and the ECO round's detailed route (eco_route.tcl)
-  routes them, with its retry after DRT-1231. The trunk wires are then
-  compared shape by shape with the trunk stage's.
+  routes them, with its retry after DRT-1231 (up to four attempts, each from
+  the global route in a session of its own). The route ends before
+  iteration 22, since from iteration 23 on the router rips up wires near a
+  marker whatever their type; a route with violations left then fails. The
+  trunk wires are then compared shape by shape with the trunk stage's.
 - Timing (flow/patch_timing.tcl). The patched block is extracted and timed
   at both corners. A miss of setup, hold, slew or capacitance is repaired,
   and the cells that the repair adds or resizes are placed and routed as
-  above. The start met every target with margin, so a miss here is the
+  above, with the same retries. The start met every target with margin, so a miss here is the
   patch's.
 - Finish. The patched block stands in for 5_route.odb, and the flow's last
   stage fills it, writes the final database and streams the GDS. The

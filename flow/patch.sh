@@ -79,7 +79,7 @@ stage place "flow/patch_place.tcl flow/padding.tcl flow/plan.tcl $PATCH/patch_co
 # A detailed route that stops with DRT-1231 lists the nets of the pins it names, and the next
 # attempt clears their wires too, in a session of its own (eco_route.tcl)
 route() {
-    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_route.odb"
+    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_route.odb" "$LOGS"/patch_route*.log "$LOGS"/patch_route*.out
     FC_PATCH_NETS=$PATCH/patch_nets.txt FC_ECO_LOG=$LOGS/patch_route.log \
         orfs run RUN_SCRIPT=$PWD/flow/patch_route.tcl RUN_LOG_NAME_STEM=patch_route > "$LOGS/patch_route.out" 2>&1 && return 0
     retry patch_route patch_grt.odb patch_route.odb
@@ -114,7 +114,7 @@ stage held "flow/trunk_compare.py $PATCH/patch_route.odb $START/5_1_grt.odb" "$L
 
 # TIMING OF THE PATCH
 timing() {
-    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_final.odb" "$PATCH/patch_timing_grt.odb"
+    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_final.odb" "$PATCH/patch_timing_grt.odb" "$LOGS"/patch_timing*.log
     orfs run RUN_SCRIPT=$PWD/flow/patch_extract.tcl RUN_LOG_NAME_STEM=patch_extract > "$LOGS/patch_extract.out" 2>&1 || return 1
     FC_ECO_LOG=$LOGS/patch_timing.log \
         orfs run RUN_SCRIPT=$PWD/flow/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing > "$LOGS/patch_timing.out" 2>&1 && return 0
