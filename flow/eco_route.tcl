@@ -42,22 +42,24 @@ proc fc::eco_trunk_wired {block trunk when} {
 }
 
 # SPLIT WIRES ON PINS
-# The main route leaves a wire in two pieces where it crossed a boundary of its first pass's
-# workers (every 7 gcells), the second piece starting with no extension. The round's first pass
-# uses the same workers and takes such a joint on a pin's shape as a connection to that pin, so
-# a worker that holds none of the pin's access points stops with DRT-1231 (runs 15 to 19: the
-# joint at x 63.840 um on half_data[0] SE, whose access points end at 63.837 um). The wires of
-# such nets are cleared before the route, and their guides route them again.
+# The main route leaves a wire in two pieces where it crossed a boundary of a pass's workers
+# (7 gcells wide, the grid shifted by 0 to 6 gcells from pass to pass), the second piece starting
+# with no extension. A later pass whose workers have the same boundary takes such a joint on a
+# pin's shape as a connection to that pin, so a worker that holds none of the pin's access points
+# stops with DRT-1231 (runs 15 to 19: the joint at x 63.840 um on half_data[0] SE, whose access
+# points end at 63.837 um, in the first pass). Up to run 24 only the first pass's boundaries
+# (every seventh gcell line) were searched, and run 24's and run 25's patch routes stopped in the
+# third pass on net8401 (value[125] SE) and then on _002109_ (ctx_word[73] SI), both split on
+# lines of that pass's grid; searching every gcell line finds these two and eight more in the
+# start, and none on the lines of the first pass, whose nets release 1.1's ECO round had routed
+# again. The wires of such nets are cleared before the route, and their guides route them again.
 proc fc::eco_split_pin_nets {} {
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
     set worker_x {}
     set worker_y {}
-    for {set i 7} {$i < [llength $xs]} {incr i 7} { dict set worker_x [lindex $xs $i] 1 }
-    for {set i 7} {$i < [llength $ys]} {incr i 7} { dict set worker_y [lindex $ys $i] 1 }
-
+    foreach x [$grid getGridX] { dict set worker_x $x 1 }
+    foreach y [$grid getGridY] { dict set worker_y $y 1 }
     set nets {}
     set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {

@@ -37,20 +37,15 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0} {
     exit
 }
 
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-remove_fillers
-# Start cells are not resized, so that none of them moves: the repair sizes the patch's own
-# cells and inserts buffers
-set held {}
-foreach inst [$block getInsts] {
-    if {![string match patch_* [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
+# The repair may buffer any net and size any cell, but removes no buffer, swaps no pins and clones
+# no gate, so that every start cell stays. Marking the start cells dont_touch instead stopped
+# repair_design with RSZ-3006 (no buffer before a dont_touch load; run 25's trial on run 24's
+# routed patch).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 -clock M6-M7
 global_route -start_incremental
@@ -58,29 +53,52 @@ if {$slew || $cap} {
     repair_design -verbose
 }
 if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
 unset_dont_use [get_lib_cells HB*]
 if {$hold < 0} {
-    repair_timing -hold -hold_margin 0 -verbose
-}
-fc::patch_report "after repair, before routing"
-foreach inst $held {
-    $inst setDoNotTouch 0
+    repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
 }
 
+# A start cell that the repair sized to another width would have to move: it gets its master
+# back. One sized within its width (a threshold-voltage swap, say) keeps its place and the new
+# size. The patch's own cells may be sized and moved.
+set reverted 0
 set fresh {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst isPlaced]} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+set resized {}
+dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "patch_timing: the repair removed start cell $name"
+    }
+    set master [[ord::get_db] findMaster [lindex $entry 0]]
+    if {[string match patch_* $name] && [$inst getMaster] ne $master} {
         lappend fresh $inst
-        puts "patch_timing: [expr {[dict exists $before $name] ? {resized} : {new}}] $name [[$inst getMaster] getName]"
+        puts "patch_timing: resized patch cell $name [[$inst getMaster] getName]"
+        continue
+    }
+    if {[$inst getMaster] ne $master} {
+        if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+            $inst swapMaster $master
+            incr reverted
+            puts "patch_timing: $name keeps [$master getName]"
+        } else {
+            lappend resized $inst
+            puts "patch_timing: resized $name [[$inst getMaster] getName]"
+        }
+    }
+    if {[$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
     }
 }
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend fresh $inst
+        puts "patch_timing: new [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+puts "patch_timing: $reverted start cells given their master back, [llength $resized] resized in place, [llength $fresh] new"
+fc::patch_report "after repair, before routing"
 if {[llength $fresh]} {
     set_placement_padding -instances [lmap inst $fresh {get_cells [$inst getName]}] -left 1 -right 1
 }
@@ -92,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 
 set touched {}
-foreach inst $fresh {
+foreach inst [concat $fresh $resized] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -109,7 +127,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "patch_timing: [llength $fresh] new or resized cells, [dict size $touched] nets routed again"
+puts "patch_timing: [llength $fresh] new and [llength $resized] resized cells, [dict size $touched] nets routed again"
 set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
 puts $handle [join [dict keys $touched] \n]
 close $handle
