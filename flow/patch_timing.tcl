@@ -31,7 +31,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 
 set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
 close $handle
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0} {
+if {$setup >= 8 && $hold >= 5 && $slew == 0 && $cap == 0} {
     puts "patch_timing: no repair"
     orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
     exit
@@ -46,18 +46,24 @@ foreach inst [$block getInsts] {
 # no gate, so that every start cell stays. Marking the start cells dont_touch instead stopped
 # repair_design with RSZ-3006 (no buffer before a dont_touch load; run 25's trial on run 24's
 # routed patch).
+# The flow's cells not to use are set here, since loading a database does not set them: without
+# them run 25's first timing stage buffered long patch nets with HB1xp67 delay cells (112 ps on
+# the worst path into enabled[32], and 26 fF on one of them against its 23 fF limit).
+# The margins are the ECO round's (eco.tcl): 8 ps of setup, 5 ps of hold, and slew 5% under
+# the 320 ps limit.
+set_dont_use $::env(DONT_USE_CELLS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 -clock M6-M7
 global_route -start_incremental
 if {$slew || $cap} {
-    repair_design -verbose
+    repair_design -slew_margin 5 -verbose
 }
-if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+if {$setup < 8} {
+    repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
 unset_dont_use [get_lib_cells HB*]
-if {$hold < 0} {
-    repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+if {$hold < 5} {
+    repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 }
 
 # A start cell that the repair sized to another width would have to move: it gets its master
