@@ -114,12 +114,31 @@ stage held "flow/trunk_compare.py $PATCH/patch_route.odb $START/5_1_grt.odb" "$L
 
 # TIMING OF THE PATCH
 timing() {
-    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_final.odb" "$PATCH/patch_timing_grt.odb" "$LOGS"/patch_timing*.log
-    orfs run RUN_SCRIPT=$PWD/flow/patch_extract.tcl RUN_LOG_NAME_STEM=patch_extract > "$LOGS/patch_extract.out" 2>&1 || return 1
-    FC_ECO_LOG=$LOGS/patch_timing.log \
-        orfs run RUN_SCRIPT=$PWD/flow/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing > "$LOGS/patch_timing.out" 2>&1 && return 0
-    [ -f "$PATCH/patch_timing_grt.odb" ] || return 1
-    retry patch_timing patch_timing_grt.odb patch_final.odb
+    rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_final.odb" "$PATCH/patch_timing_grt.odb" "$PATCH/patch_timing_met" \
+        "$PATCH"/patch_timing*_nets.txt "$PATCH/patch_timing_nets.txt" "$LOGS"/patch_timing*.log
+    local input=patch_route.odb output
+    for round in 1 2 3; do
+        output=patch_timing$round.odb
+        [ $round = 3 ] && output=patch_final.odb
+        rm -f "$PATCH/5_4_eco_clear.txt" "$PATCH/patch_timing_grt.odb"
+        FC_TIMING_IN=$input orfs run RUN_SCRIPT=$PWD/flow/patch_extract.tcl RUN_LOG_NAME_STEM=patch_extract$round \
+            > "$LOGS/patch_extract$round.out" 2>&1 || return 1
+        if ! FC_TIMING_IN=$input FC_TIMING_OUT=$output FC_TIMING_NETS=patch_timing${round}_nets.txt \
+            FC_ECO_LOG=$LOGS/patch_timing$round.log \
+            orfs run RUN_SCRIPT=$PWD/flow/patch_timing.tcl RUN_LOG_NAME_STEM=patch_timing$round \
+            > "$LOGS/patch_timing$round.out" 2>&1; then
+            [ -f "$PATCH/patch_timing_grt.odb" ] || return 1
+            retry patch_timing$round patch_timing_grt.odb $output || return 1
+        fi
+        cat "$PATCH/patch_timing${round}_nets.txt" >> "$PATCH/patch_timing_nets.txt"
+        if [ -f "$PATCH/patch_timing_met" ]; then
+            [ "$output" = patch_final.odb ] || cp "$PATCH/$output" "$PATCH/patch_final.odb"
+            break
+        fi
+        input=$output
+    done
+    echo "patch: timing took $round rounds"
+    [ -f "$PATCH/patch_final.odb" ]
 }
 stage timing "flow/patch_extract.tcl flow/patch_timing.tcl flow/patch_route_retry.tcl flow/eco_route.tcl $PATCH/patch_route.odb" "$PATCH/patch_final.odb $PATCH/patch_timing_nets.txt" timing
 

@@ -1,7 +1,7 @@
-# Parasitics of the patched block, in a session of their own, since extraction drops the
-# router's patches from the database it works on
+# Parasitics of the patched block (FC_TIMING_IN, a timing round's input), in a session of their
+# own, since extraction drops the router's patches from the database it works on
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design patch_route.odb start.sdc
+load_design $::env(FC_TIMING_IN) start.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/patch_route.spef
+write_spef $::env(RESULTS_DIR)/[file rootname $::env(FC_TIMING_IN)].spef

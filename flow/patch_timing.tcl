@@ -1,17 +1,22 @@
 # TIMING OF THE PATCH
-# The routed patch is timed on its extracted wires at both corners. Where it misses setup, hold
+# A round of it (FC_TIMING_IN to FC_TIMING_OUT, patch.sh runs up to three) times the routed
+# patch on its extracted wires at both corners. Where it misses setup, hold
 # or slew, repair_timing and repair_design mend it. They act only on endpoints and nets that
 # miss, and the start met every target with margin (release 1.1: setup +16.8 ps, hold +7.2 ps),
 # so what misses here is the patch's. New and resized cells are then placed with the rest
 # locked, and the nets whose pins changed are routed again, as in the patch route.
+# The repair sees no parasitics on the nets that it makes or splits (EST-0027): run 25's first
+# round read +8.4 ps after its repair and -22.5 ps at sign-off once those nets were routed, on
+# the enabled[] cones. The next round starts from the extracted wires of the last, and a round
+# that finds nothing to repair ends the stage (patch_timing_met).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design patch_route.odb start.sdc
+load_design $::env(FC_TIMING_IN) start.sdc
 source $::env(FC_FLOW)/plan.tcl
 source $::env(FC_FLOW)/padding.tcl
 source $::env(FC_FLOW)/eco_route.tcl
 set block [ord::get_db_block]
 
-read_spef $::env(RESULTS_DIR)/patch_route.spef
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(FC_TIMING_IN)].spef
 set ::clock_tree_built 1
 read_sdc $::env(FC_FLOW)/fc_tx_crypt.sdc
 set_propagated_clock [all_clocks]
@@ -29,11 +34,12 @@ lassign [fc::patch_report "routed patch"] setup hold slew cap
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
+set handle [open $::env(RESULTS_DIR)/$::env(FC_TIMING_NETS) w]
 close $handle
 if {$setup >= 8 && $hold >= 5 && $slew == 0 && $cap == 0} {
     puts "patch_timing: no repair"
-    orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
+    orfs_write_db $::env(RESULTS_DIR)/$::env(FC_TIMING_OUT)
+    close [open $::env(RESULTS_DIR)/patch_timing_met w]
     exit
 }
 
@@ -134,7 +140,7 @@ dict for {name net} $touched {
     }
 }
 puts "patch_timing: [llength $fresh] new and [llength $resized] resized cells, [dict size $touched] nets routed again"
-set handle [open $::env(RESULTS_DIR)/patch_timing_nets.txt w]
+set handle [open $::env(RESULTS_DIR)/$::env(FC_TIMING_NETS) w]
 puts $handle [join [dict keys $touched] \n]
 close $handle
 global_route -end_incremental -allow_congestion
@@ -143,4 +149,4 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # A further attempt starts from here (patch_route_retry.tcl)
 orfs_write_db $::env(RESULTS_DIR)/patch_timing_grt.odb
 fc::eco_route
-orfs_write_db $::env(RESULTS_DIR)/patch_final.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(FC_TIMING_OUT)
