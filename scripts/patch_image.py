@@ -75,15 +75,20 @@ for net in nets:
     wire = net.getWire()
     if wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    while shapes.next(shape):
-        if shape.isVia():
-            continue
-        x1, y1, x2, y2 = microns(shape.getBox())
-        length += max(x2 - x1, y2 - y1)
-        picture.box(wire_layer, x1, y1, x2, y2)
-        mark_windows(x1, y1, x2, y2)
+    # The Python binding has no dbWireShapeItr: the wire's paths give its shapes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                continue
+            x1, y1, x2, y2 = microns(shape.getBox())
+            length += max(x2 - x1, y2 - y1)
+            picture.box(wire_layer, x1, y1, x2, y2)
+            mark_windows(x1, y1, x2, y2)
 
 # CELLS
 for layer, cells in ((removed_layer, removed), (resized_layer, resized), (added_layer, added)):

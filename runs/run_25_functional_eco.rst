@@ -1,0 +1,77 @@
+Run 25: functional ECO on release 1.1, patch route and timing
+==============================================================
+
+Run 25 continues run 24 in the same clean clone and build folder: the start
+(release 1.1's block, rebuilt from 07f2225 by run 24 in 2 h 39 min), the new
+RTL's synthesis, the generic netlists and the cones were kept by their
+content keys, and the checkout moved forward as the fixes below landed. Each
+later stage ran again from the first whose inputs changed. Every figure here
+is from that build at 8 threads unless it says otherwise.
+
+Placement
+---------
+
+Run 24's patch nets came to 63.8 mm of half-perimeter at placement against
+9.7 mm for the nets that the patch reused from release 1.1: each new cell sat
+at the plain mean of every pin on its nets, so one scan-enable or select net
+of 60 pins outweighed the register that a cone drives (the new driver of
+enabled[1] stood 80 um from its register). The global route then laid 26 mm
+of the patch's guides on M6, and the detailed route could not clear about
+1,000 shorts there round the state RAM's outputs.
+
+flow/patch_place.tcl now seeds each new cell at the weighted mean of its
+nets' centres (weight 1/(pins - 1), nets over 30 pins left out), in twenty
+passes. The patch nets came to 15.8 mm, their M6 guides to 3.7 mm, and the
+legalizer's largest move was 23.2 um.
+
+Route
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Violations after iterations 0, 1, 2, ...
+   * - 24, attempt 3
+     - 16,215, 4,245, 3,032, 2,223, 1,929, 1,902 (stopped)
+   * - 25, development copy (no split nets cleared)
+     - 3,505, 953, then DRT-1231 on value[125] SE (net8401) in iteration 2
+   * - 25, flow (ecb8a9b + 72c9c94)
+     - 3,559, 942, 749, 179, 4, 0
+
+The stops with DRT-1231 were on wires that release 1.1's route had left in
+two pieces on a pin, on a gcell line of the third pass's worker grid: the
+router's passes shift their 7-gcell workers, and flow/eco_route.tcl had
+searched only the first pass's lines. It now searches every gcell line. In
+the start that finds 10 nets (net8401 and _002109_, the two stops of run 24,
+among them), none on the first pass's lines. Their wires are cleared before
+the route, which then converged in one attempt: 1,229 s for the stage, peak
+25.5 GB, 635,087 um of wire against 630,347 um in release 1.1. All 354 trunk
+nets were byte-identical after it (flow/trunk_compare.py).
+
+Timing
+------
+
+The first timing stage (one round) read the routed patch at -521.2 ps
+setup, on pay_tready: new loads of the patch hang on the synthesized nets,
+ahead of the buffers that release 1.1's placement had put behind them, and
+one AOI21x1 (_065636_, the core reset's) drove 54 pins and 90.9 fF with a
+slew of 1.14 ns. The repair mended that net. Two faults of the stage then
+showed:
+
+- It had marked every start cell dont_touch, and repair_design stopped with
+  RSZ-3006 (no buffer before a dont_touch load). Start cells may now be
+  sized; one sized to another width gets its master back, and none moves.
+- Loading a database does not set the flow's cells not to use, and the
+  repair buffered long nets with HB1xp67 delay cells (112 ps on the worst
+  path, 26 fF on one against its 23 fF limit). They are set now, with the
+  ECO round's margins.
+
+With both fixed, the sign-off command's timing group on the patched block
+(--only timing, its own extraction) read setup -22.5 ps, 48 endpoints, all
+in the new enabled[] cones (slot_state[10] to enabled[32]), hold +8.1 ps,
+and every slew and capacitance item passed. The repair had read +8.4 ps: it
+has no parasitics for the nets that it makes or splits (EST-0027), so those
+nets count as free until they are routed. The timing stage therefore runs up
+to three rounds, each from the extracted wires of the last.
