@@ -1105,15 +1105,28 @@ content of its inputs or scripts changes.
   24's start, at 8 threads).
 - Route (flow/patch_route.tcl). Only the nets whose pins the patch changed
   lose their wires, and the ECO round's detailed route (eco_route.tcl)
-  routes them, with its retry after DRT-1231 (up to four attempts, each from
-  the global route in a session of its own). The route ends before
+  routes them. Wires that release 1.1's route left in two pieces on a pin,
+  on any gcell line, are cleared first, since a pass whose workers end on
+  that line stops there with DRT-1231; a stop all the same leads to a retry
+  (up to four attempts, each from the global route in a session of its
+  own). The route ends before
   iteration 22, since from iteration 23 on the router rips up wires near a
   marker whatever their type; a route with violations left then fails. The
   trunk wires are then compared shape by shape with the trunk stage's.
 - Timing (flow/patch_timing.tcl). The patched block is extracted and timed
-  at both corners. A miss of setup, hold, slew or capacitance is repaired,
-  and the cells that the repair adds or resizes are placed and routed as
-  above, with the same retries. The start met every target with margin, so a miss here is the
+  at both corners. A miss of setup, hold, slew or capacitance is repaired
+  with the ECO round's margins (8 ps setup, 5 ps hold, slew 5% under its
+  limit) and the flow's cells not to use, and the cells that the repair adds
+  or resizes are placed and routed as above, with the same retries. The
+  repair may size a start cell within its width; one sized to another width
+  gets its master back, so that no start cell moves. The repair has no
+  parasitics for the nets that it makes or splits, so it reads them as free:
+  the stage runs up to three rounds, each from the extracted wires of the
+  last, and ends at the first round that finds nothing to repair. The new
+  loads of the patch hang on the synthesized nets of the start, ahead of the
+  buffers that the start's placement put behind them; the first round's
+  repair buffers those nets again (run 25: the core reset's AOI21x1 drove 54
+  pins until it did). The start met every target with margin, so a miss here is the
   patch's.
 - Finish. The patched block stands in for 5_route.odb, and the flow's last
   stage fills it, writes the final database and streams the GDS. The

@@ -75,3 +75,62 @@ and every slew and capacitance item passed. The repair had read +8.4 ps: it
 has no parasitics for the nets that it makes or splits (EST-0027), so those
 nets count as free until they are routed. The timing stage therefore runs up
 to three rounds, each from the extracted wires of the last.
+
+.. list-table:: Timing rounds (flow/patch_timing.tcl, the flow's own extraction)
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Round
+     - Routed input
+     - Repair
+     - After repair, before routing
+   * - 1
+     - setup -521.2 ps, hold +5.0 ps, 491 slew and 2 capacitance misses
+     - 36 cells added, 10 start cells sized in place, 6 given their master
+       back; 71 nets routed again
+     - setup -88.3 ps, 11 slew misses
+   * - 2
+     - setup -22.5 ps (as the sign-off command read the same block), hold
+       +5.3 ps, no slew miss
+     - 1 buffer; 3 nets routed again
+     - setup +17.0 ps
+   * - 3
+     - setup +17.0 ps, hold +5.3 ps, no slew miss
+     - none: the stage ends
+     -
+
+Each round's route ended with no violation in one attempt. The block's
+wire came to 635,145 um.
+
+Time
+----
+
+The patch's stages, beside the start's 2 h 39 min for release 1.1's whole
+flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Stage
+     - Time
+   * - generic netlists (run 24)
+     - 71 s
+   * - cones (run 24)
+     - 20 s
+   * - placement
+     - 29 s
+   * - route
+     - 1,229 s
+   * - trunk held
+     - 2 s
+   * - timing, three rounds
+     - 2,810 s
+   * - finish (fill, report, GDS)
+     - 81 s
+
+About 70 minutes in all, a little under half of it in the timing rounds'
+extractions and routes. runs/patch.png is the patch on the floorplan, drawn
+by `make patch-picture` (scripts/patch_image.py), which also wrote
+runs/patch_windows.txt: the 138 cells of the DRC window grid (27 x 17) that
+hold a new or resized cell or a rerouted wire.
