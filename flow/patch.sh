@@ -152,6 +152,7 @@ finish() {
     cp "$PATCH/start.sdc" "$RESULTS/5_route.sdc" &&
     ln -sfn "$START/3_place.odb" "$RESULTS/3_place.odb" &&
     ln -sfn "$START/5_1_grt.odb" "$RESULTS/5_1_grt.odb" &&
+    ln -sfn "$START/scan_chains_cts.txt" "$RESULTS/scan_chains_cts.txt" &&
     mkdir -p "$RESULTS/../../../../trunk" &&
     ln -sfn "$START_TRUNK/trunk_nets.txt" "$RESULTS/../../../../trunk/trunk_nets.txt" &&
     eval "$ORFS_CMD" NUM_CORES="$THREADS" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
