@@ -134,3 +134,92 @@ extractions and routes. runs/patch.png is the patch on the floorplan, drawn
 by `make patch-picture` (scripts/patch_image.py), which also wrote
 runs/patch_windows.txt: the 138 cells of the DRC window grid (27 x 17) that
 hold a new or resized cell or a rerouted wire.
+
+Sign-off
+--------
+
+With the rebuilt timing models committed (974e56c; the abstract was
+byte-equal to release 1.1's), `make signoff THREADS=8 FLOW_THREADS=8` ran in
+the same clone and build folder at 974e56c, from 01:48 to 02:39. Every stage
+of the patch was up to date by its key. The verdict::
+
+    SIGNOFF FAIL fc_tx_crypt (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, levels, faults, record
+    make signoff: 3 failed
+
+- equiv (2,710 s, with patience 4): 532 of 8,013 registers' next states and
+  6 of 1,975 macro inputs were left undecided, starting with
+  u_frame_merge.u_crc.crc_q[0] and the wdata_in[51] inputs of the tx_fifo
+  banks. These lie outside the patch. files.synth is the new RTL's full
+  synthesis, which ABC mapped afresh, so the start's gates in the CRC and
+  other XOR trees no longer match its structure, and the proofs ran out of
+  time. An undecided point fails equiv. Not tried: a files.synth that is the
+  start's netlist with the new cones copied in, which the layout matches
+  gate for gate. That kind of netlist is written by the cones stage already.
+- scan_shift: the check found no scan chain list (scan_chains_cts.txt) beside
+  the patched block, since the finish stage did not link the start's; the
+  patch adds no flop. flow/patch.sh now links it (the fix has not been run).
+- own_checks_bad_inputs: its scan-shift bad case failed on the same missing
+  file.
+
+Everything else passed. These figures are the command's, against release 1.1
+(run 22):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Run 25
+     - Cause of the change
+   * - Setup slack, SS
+     - +16.8 ps
+     - +17.7 ps
+     - the patch's enabled[] cones now bind (slot_state to enabled[]), not
+       rxdma_in_data[9]
+   * - Hold slack, FF
+     - +7.2 ps
+     - +8.1 ps
+     - not traced
+   * - Port-register skew, SS
+     - 33.2 ps
+     - 39.9 ps
+     - not traced; within the 50 ps limit
+   * - Core-clock skew, SS (check_skew)
+     - 68.9 ps
+     - 69.5 ps (sign-off's figure)
+     - not traced
+   * - Static IR drop, VSS
+     - 1.25%
+     - 1.25%
+     - unchanged
+   * - Power, TT
+     - 116.1 mW
+     - 116.1 mW
+     - unchanged to 0.1 mW
+   * - Wire
+     - 630,347 um
+     - 635,146 um
+     - the patch's nets
+
+Frozen passed all 7 items: 914 cells added, 773 removed (all listed under
+except), 10 resized in place, 0 moved, 2,641 nets rerouted. The three
+manufacturability rules passed (check_rules), utilization 47.7% final,
+SLVT 1.08%.
+
+DRC
+---
+
+The default draw (in the sign-off run) and seeds 1 to 10 (`signoff run
+--only drc --seed N -j 3`, each with its own --out) all passed. Together they
+judged 247 of the 459 grid cells, and 96 of the 138 that hold the patch
+(scripts/drc_windows.py --need runs/patch_windows.txt, which exits 1 while
+any is left). The last draws added 4 to 7 new cells each. The 42 not judged
+lie in the north-west block between the state RAM and the frame builder and
+along the rerouted nets' ends: columns 2 to 17, rows 7 to 16.
+
+Not done
+--------
+
+No SIGNOFF PASS, so no release run. Release 1.1 stands. The margins above
+were not traced path by path beyond the setup path.
