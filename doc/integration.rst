@@ -14,7 +14,10 @@ document, association state). The patch adds and removes gates inside the
 block only. The abstract (views/fc_tx_crypt.lef), the pins, the outline, the
 supplies and the clock tree are release 1.1's, so the top level takes the new
 timing models (views/fc_tx_crypt_ss.lib and views/fc_tx_crypt_ff.lib) and
-nothing else. The figures below are release 1.1's unless a row names run 24.
+nothing else. views/ now holds the timing models of run 25's patched block,
+which is not signed off (its equivalence proof was left undecided); the
+abstract there is byte-equal to release 1.1's. The figures below are release
+1.1's unless a row names another run.
 
 Outline
 -------

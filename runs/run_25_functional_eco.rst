@@ -177,9 +177,9 @@ Everything else passed. These figures are the command's, against release 1.1
      - +17.7 ps
      - the patch's enabled[] cones now bind (slot_state to enabled[]), not
        rxdma_in_data[9]
-   * - Hold slack, FF
-     - +7.2 ps
-     - +8.1 ps
+   * - Hold slack, worst of both modes and corners
+     - +7.2 ps (FF)
+     - +8.1 ps (corner not read)
      - not traced
    * - Port-register skew, SS
      - 33.2 ps

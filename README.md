@@ -17,12 +17,15 @@ command of `make layout-picture`).
 
 ## Status
 
-Release 1.1 below is the signed-off block. Release 1.2, the functional ECO
-for the exhausted bit (section below), has its specification, models, bench,
-RTL and scripted patch stages in place, but is not signed off: run 24's patch
-route had not converged when this was written (runs/run_24_functional_eco.rst),
-so no sign-off, release run or DRC of the patched block exists yet, and
-views/ still holds release 1.1's timing models.
+Release 1.1 below is the signed-off block. Release 1.2 is the functional ECO
+for the exhausted bit (section below). Its specification, models, bench, RTL
+and scripted patch stages are in place, and run 25 built the patched block
+(runs/run_25_functional_eco.rst). It is not signed off. Its `make signoff`
+gave SIGNOFF FAIL with 28 checks passed and one failed: equiv left 532
+registers undecided, outside the patch. `make signoff` also counted scan_shift
+and its bad-input case as failed, on a scan chain list that the patch's finish
+did not link (fixed, not yet run). views/ holds the patched block's timing
+models; its abstract is byte-equal to release 1.1's.
 
 Release 1.1 is the block of run 22, signed off with all three
 manufacturability rules met. Run 22 is `make signoff THREADS=8
@@ -86,7 +89,7 @@ FF; port-register skew at SS lost 2.3 ps, slew at SS 3.1 ps and core-clock
 skew at SS 0.4 ps, each within its limit. runs/run_22_trunk_release.rst
 explains each change from its path.
 
-## Release 1.2 (functional ECO, in progress)
+## Release 1.2 (functional ECO, not signed off)
 
 Release 1.2 changes the function once after the RTL freeze, for design review
 row 5: an exhausted association now stays exhausted through a core reset.
@@ -102,12 +105,30 @@ rule that must fail) and +test=exhaust_reset state and test the rule; the
 test fails on release 1.1's RTL (runs/exhaust_reset_release_1_1.txt).
 
 The layout is release 1.1's block with a patch, built by `make signoff` in
-scripted stages (doc/plan.rst, "Functional ECO"): release 1.1's block is
-rebuilt from its release commit in build/start, the new RTL is synthesized,
-the changed registers' cones are copied in (878 cells added, 773 removed,
-1,569 nets routed again), and sign-off judges the result with [frozen]
-against the start. runs/run_24_functional_eco.rst records run 24, the first
-such build.
+scripted stages (doc/plan.rst, "Functional ECO"). Release 1.1's block is
+rebuilt from its release commit in build/start. Then the new RTL is
+synthesized and the changed registers' cones are copied in. Sign-off judges
+the result with [frozen] against the start. Run 24 (runs/run_24_functional_eco.rst)
+was the first such build; its route did not converge. Run 25 routed and timed
+it in about 70 minutes of patch stages, against 2 h 39 min for the whole
+flow. Sign-off's frozen figures: 914 cells added, 773 removed, 10 resized in
+place, none moved, 2,641 nets rerouted. Setup was +17.7 ps and hold +8.1 ps.
+The three rules passed. Eleven DRC draws passed and judged 96 of the 138
+window-grid cells that hold the patch.
+
+![Run 25's patch on the floorplan: new cells red, start cells sized in place orange, removed cells grey, rerouted wires blue](runs/patch.png)
+
+What stands between it and release, in run 25:
+
+- equiv: files.synth is the new RTL's whole synthesis, which ABC mapped
+  afresh, and the proofs for 532 registers (the CRC's among them) and 6
+  macro inputs outside the patch ran out of time at patience 4. An
+  undecided point fails. A files.synth of the start's netlist with the new
+  cones copied in has not been tried.
+- scan_shift: the fix (the start's chain list linked by the finish) has
+  not run.
+- No release run, and 42 of the patch's window-grid cells have not been
+  judged by DRC.
 
 Weaknesses of the rule and its tests, found by the bench, the models and by
 reasoning, left as they are:
