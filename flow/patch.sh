@@ -63,10 +63,11 @@ cones() {
     FC_START=$START/6_final.odb FC_OLD_GENERIC=$PATCH/generic_old.v FC_NEW_GENERIC=$PATCH/generic_new.v \
         FC_OLD_NETLIST=$START/1_2_yosys.v FC_NEW_NETLIST=$RESULTS/1_2_yosys.v FC_OUTPUT=$PATCH/patch_cones.odb \
         FC_REPORT=$PATCH/patch_report.txt FC_NETS=$PATCH/patch_nets.txt FC_CHANGES=$PATCH/patch_changes.txt \
-        $OPENROAD -python flow/patch_cones.py > "$LOGS/patch_cones.log" 2>&1
+        FC_SYNTH=$PATCH/patch_synth.v $OPENROAD -python flow/patch_cones.py > "$LOGS/patch_cones.log" 2>&1
 }
 stage cones "flow/patch_cones.py $START/6_final.odb $START/6_final.sdc $START/1_2_yosys.v $RESULTS/1_2_yosys.v \
-    $PATCH/generic_old.v $PATCH/generic_new.v" "$PATCH/patch_cones.odb $PATCH/patch_nets.txt $PATCH/start.sdc" cones
+    $PATCH/generic_old.v $PATCH/generic_new.v" "$PATCH/patch_cones.odb $PATCH/patch_nets.txt $PATCH/start.sdc \
+    $PATCH/patch_synth.v" cones
 
 # PLACEMENT
 place() {

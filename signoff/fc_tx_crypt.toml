@@ -2,8 +2,13 @@ include = ["signoff/fc_tx_crypt.limits.toml", "signoff/fc_tx_crypt.frozen.toml"]
 design = "design.json"
 patience = 4
 
+# The synthesized netlist is the patched block's: release 1.1's synthesis with the patch's cones
+# copied in and its dead gates removed (flow/patch_cones.py), which the layout follows gate for
+# gate. The new RTL's own synthesis maps the whole design afresh: against it, run 25 left 532
+# registers undecided outside the patch. The rtl check proves the final netlist against the
+# new RTL.
 [files]
-synth = "build/flow/results/asap7/fc_tx_crypt/base/1_2_yosys.v"
+synth = "build/flow/patch/patch_synth.v"
 odb = "build/flow/results/asap7/fc_tx_crypt/base/6_final.odb"
 gds = "build/flow/results/asap7/fc_tx_crypt/base/6_final.gds"
 
