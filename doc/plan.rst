@@ -1089,7 +1089,9 @@ content of its inputs or scripts changes.
   changed endpoints' cones are then copied from the new mapped netlist down
   to the first nets that the old mapped netlist also has, which are taken
   from the start where their driver still stands under its synthesized name.
-  The start's gates left driving nothing are removed.
+  The start's gates left driving nothing are removed. The same edits, with
+  the same choices, are made on the start's synthesized netlist, which gives
+  the patched block's synthesized netlist (build/flow/patch/patch_synth.v).
 - Placement (flow/patch_place.tcl). Fillers are taken out and every start
   cell is LOCKED. Each new cell is seeded at the weighted mean of its nets'
   centres, a net weighing 1/(pins - 1) as in a quadratic placement with star
@@ -1137,7 +1139,12 @@ Sign-off judges the result against the start with [frozen]: ports, pins and
 their order, the outline, the clock tree and the place of every start cell
 stay. The cells that the patch removed are listed in
 signoff/fc_tx_crypt.frozen.toml, which make frozen-except writes from the
-patch's list of changes. Equivalence is against the new RTL's synthesis.
+patch's list of changes. Equivalence (equiv) is proved between the final
+netlist and the patched block's synthesized netlist, which the layout follows
+gate for gate outside the patch; the rtl check proves the final netlist
+against the new RTL. The new RTL's own synthesis is no reference for equiv:
+ABC maps the whole design afresh, and against it run 25 left 532 registers
+undecided, all outside the patch, the CRC registers of frame_merge first.
 
 Verification
 ------------

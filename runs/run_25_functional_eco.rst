@@ -175,20 +175,21 @@ Everything else passed. These figures are the command's, against release 1.1
    * - Setup slack, SS
      - +16.8 ps
      - +17.7 ps
-     - the patch's enabled[] cones now bind (slot_state to enabled[]), not
-       rxdma_in_data[9]
+     - traced in run 26's record: the same path (rxdma_in_data[9]); the
+       input delay's reference register moved 0.9 ps earlier
    * - Hold slack, worst of both modes and corners
      - +7.2 ps (FF)
-     - +8.1 ps (corner not read)
-     - not traced
-   * - Port-register skew, SS
+     - +8.1 ps (FF)
+     - traced in run 26's record
+   * - Port-register skew, core_clk, func, SS
      - 33.2 ps
-     - 39.9 ps
-     - not traced; within the 50 ps limit
-   * - Core-clock skew, SS (check_skew)
-     - 68.9 ps
+     - 33.3 ps
+     - the same register; this row first compared 33.2 ps with the shift
+       mode's 39.9 ps (release 1.1: 39.8 ps)
+   * - Core-clock skew, SS
      - 69.5 ps (sign-off's figure)
-     - not traced
+     - 69.5 ps
+     - 0.03 ps apart; check_skew's 68.9 ps is its own reading
    * - Static IR drop, VSS
      - 1.25%
      - 1.25%
