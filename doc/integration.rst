@@ -39,7 +39,7 @@ Outline
    * - Orientation as built
      - R0, long edges north and south
 
-The outline is locked. We place the block in R0, and it may also stand in MX,
+The outline is locked. The block is placed in R0, and it may also stand in MX,
 MY or R180, since every macro and strap inside stays legal when the block is
 flipped. MY swaps the west and east pin edges and MX swaps north and south,
 which turns the rxdma bus around. Under MY or R180 the reserved M7 tracks sit

@@ -7,7 +7,7 @@ Size and round units
 The first synthesis of the full RTL (Yosys with ORFS's speed script, empty
 adder map, LVT first) gave 55,325 cells, 8,007 um2 of standard cells counted
 with scan flops, and 7,984 flops. The AES chain is the largest unit (about
-22,000 cells), then GHASH (about 13,500). We keep NUM_ROUND_UNITS at 4. The
+22,000 cells), then GHASH (about 13,500). NUM_ROUND_UNITS stays at 4. The
 placed count is already 56,496, above the planned 50,000. A fifth unit would
 add about 5,500 cells and a fourteenth SRAM macro, against the 13 that the
 block is planned with, so it moves the block away from both figures.
@@ -24,8 +24,8 @@ diverged::
     increasing relative to minimum,and the HPWL has significantly worsened.
 
 At 46% utilization with 13 macros and 10 um pin channels there is room, and
-nothing has been routed yet to show a hot spot. We turned the routability
-mode off (GPL_ROUTABILITY_DRIVEN = 0) and kept timing-driven placement.
+nothing has been routed yet to show a hot spot. The routability
+mode is off (GPL_ROUTABILITY_DRIVEN = 0) and placement stays timing-driven.
 Congestion is judged at global routing in the first full pass.
 
 Run 2: placed, one endpoint short

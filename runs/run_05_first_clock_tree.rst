@@ -2,7 +2,7 @@ Run 5: first clock tree attempt, stopped in legalization
 ========================================================
 
 Run 5 took run 4's placed database into the flow's clock tree step with the
-stock tree settings (no trunk layers, no macro clock handling of our own).
+stock tree settings (no trunk layers, no macro clock handling of the project).
 The tree builder split core_clk into a macro tree (43 sinks) and a register
 tree (3,019 sinks), built a tree below every clock gate, and inserted 1,280
 clock buffers. Legalization then failed::
@@ -18,7 +18,7 @@ between u_key2 and u_key3. That gap holds round unit 3's logic in front of
 u_key3's pin edge and is already full. Each gated keystream-buffer entry got
 its own BUFx24, so eight wide buffers landed at the sinks' centroid.
 
-Not fixed in this run. For the next run we will:
+Not fixed in this run. Planned for the next run:
 
 - give the tree a buffer list without BUFx24 (BUFx4 to BUFx12), so that
   gate-level buffers fit beside the logic they drive;

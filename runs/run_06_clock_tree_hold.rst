@@ -27,7 +27,7 @@ showed the same picture: flop and macro clock pins from 227 to 368 ps at SS,
 a skew of 141.1 ps (98.3 ps at FF) against the 80 ps limit, and the clock
 gates' own clock pins at 112 to 237 ps, well ahead of their flops.
 
-For the next run we will:
+Planned for the next run:
 
 - hang the 13 SRAM clock pins on the register tree after the tree is built,
   instead of the tree builder's separate macro tree;

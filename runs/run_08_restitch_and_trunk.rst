@@ -62,7 +62,7 @@ one net at a time, each followed by another 30 iterations::
         comment: capacity:19 usage:200 overflow:181
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ks_buffer.u_fifo.g_gated.g_entry\[0\].entry_clk
 
-We stopped it after about 50 iterations. Short runs from the same tree
+It was stopped after about 50 iterations. Short runs from the same tree
 database (-allow_congestion) located the cause:
 
 .. list-table::

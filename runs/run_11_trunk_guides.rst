@@ -34,7 +34,7 @@ scripts/check_rules.tcl on the routed database::
      - 291
      - 282
 
-Re-routing the block gave the guides we wanted on some trunk nets
+Re-routing the block gave the intended guides on some trunk nets
 (clknet_2_0_0_u_ghash.tag_clock: 42 of 78 guide cells on M6 and 16 on M7),
 but not on others. The global router's clock layer range is a preference
 and not a bound::
@@ -67,7 +67,7 @@ only sign-off's::
 
     [WARNING STA-1648] ...5_4_eco_input.spef line 3898516, instance scan_in_buffer\[9\]:A not found.
 
-We stopped the run here, as the session's time would not have covered
+The run was stopped here, as the session's time would not have covered
 another round, the final step and a sign-off run. The published figures stay
 run 9's. For the next run:
 

@@ -18,7 +18,7 @@ byte-equal to run 22's::
     30cf3adc16caf3505b0b7dfb1cf1aa3d9f30866d2f8aa6b20fc0db507a1f6f73  run 24's start
     92d8cbde6d522cdeba152ebdc5fc5d9904a71f4dd30f5dadce0f9807e3eb94  run 22's 6_final.odb
 
-We compared the two databases. They hold the same 168,828 instances with
+The two databases were compared. They hold the same 168,828 instances with
 the same masters and places and the same 62,405 nets, and the wires of all
 62,384 routed signal nets are byte-identical (flow/trunk_compare.py run over
 every net). Where the bytes differ was not traced. The trunk comparison of
@@ -119,7 +119,7 @@ timing stage, the finish, the views, the sign-off, the own checks, the release
 run and the DRC draws of the patched block did not run. No figure of release
 1.2's layout exists. Release 1.1 stands.
 
-What we would change before the next run:
+To change before the next run:
 
 - Shrink the patch. 120 of the 299 endpoints (state_word bits 255 to 136)
   differ from the start only outside the slot state's one-hot codes. With that
