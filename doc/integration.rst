@@ -8,16 +8,16 @@ receive DMA bus passes through the block from south to north. Each copy is a
 hard block with its own clock trees, power grid and scan chains. The ports and
 their behaviour are specified in the interface document.
 
-Release 1.2, not yet signed off, is a functional ECO on release 1.1's block:
-an exhausted association now stays exhausted through a core reset (interface
-document, association state). The patch adds and removes gates inside the
-block only. The abstract (views/fc_tx_crypt.lef), the pins, the outline, the
-supplies and the clock tree are release 1.1's, so the top level takes the new
-timing models (views/fc_tx_crypt_ss.lib and views/fc_tx_crypt_ff.lib) and
-nothing else. views/ now holds the timing models of run 25's patched block,
-which is not signed off (its equivalence proof was left undecided); the
-abstract there is byte-equal to release 1.1's. The figures below are release
-1.1's unless a row names another run.
+Release 1.2, signed off (run 26), is a functional ECO on release 1.1's
+block: an exhausted association now stays exhausted through a core reset
+(interface document, association state). The patch adds and removes gates
+inside the block only. The abstract (views/fc_tx_crypt.lef), the pins, the
+outline, the supplies and the clock tree are release 1.1's, so the top level
+takes the new timing models (views/fc_tx_crypt_ss.lib and
+views/fc_tx_crypt_ff.lib) and nothing else. views/ holds release 1.2's
+views; the abstract there is byte-equal to release 1.1's. The figures below
+are release 1.1's unless a row names another run; release 1.2's that moved
+are in the README's table and traced in runs/run_26_release_1_2.rst.
 
 Outline
 -------
@@ -611,8 +611,8 @@ pin and on a blocked reserved track.
 Open at hand-off
 ----------------
 
-Release 1.1 is signed off by the sign-off command and meets the three
-manufacturability rules, but some figures rest on models that are not final
+Release 1.2 (and release 1.1 before it) is signed off by the sign-off
+command and meets the three manufacturability rules, but some figures rest on models that are not final
 and part of the die was not judged by the DRC deck. The chip owner should
 read this section before accepting the block.
 
@@ -625,14 +625,18 @@ missed it on 68 of the 354 nets; that block is superseded.
 **SRAM views.** The three SRAM macros have typical views only, which both
 corners read. Every timing figure of a path through an SRAM, the SRAMs' part
 of power and the IR drop that follows from it are estimates. The block's
-worst hold path in run 22 (+7.2 ps at FF) ends at an address pin of u_key3,
-so that figure is an estimate too.
+worst hold path in run 22 (+7.2 ps at FF) ended at an address pin of u_key3,
+so that figure is an estimate too; in release 1.2 that path carries a hold
+buffer of the patch, and the worst (+8.1 ps at FF) is a scan input.
 
 **DRC coverage.** The kit has no sign-off deck, and the sign-off's drc check
 runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
 10 um, weighted towards signal wire. On release 1.1's block that draw and the
 draws of seeds 1 and 2 judged about 175 windows with 0 markers beyond the
-rules that stock blocks break (runs/release_1_1.rst). The windows not judged lie over the SRAMs, in the
+rules that stock blocks break (runs/release_1_1.rst). On release 1.2's block
+the default draw and seeds 1 to 20 judged 276 of the 459 with 0 markers,
+and 109 of the 138 that hold the patch (runs/run_26_release_1_2.rst). The
+windows not judged lie over the SRAMs, in the
 rxdma band between its stages, in the channels between the key RAMs and in
 the empty north-east corner (runs/release_1_0.rst has the map of release
 1.0's draws). They are left to the chip's own DRC of the block's GDS.
