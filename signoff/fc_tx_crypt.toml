@@ -108,7 +108,7 @@ reason = "toggles and link flags of the AHB command link, each into a two-flop s
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset pin enters only its own clock domain's two-flop synchronizer, whose output resets that domain synchronously, asserted and released two or three edges of its clock after the pin; neither reset is synchronized into the other domain, which learns of it through the link flag"
 
 [[crossing]]
 scheme = "qualified"
