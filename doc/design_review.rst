@@ -38,8 +38,8 @@ First review
        req != ack and replays a staged counter write, so IVs are reused. A
        lone hresetn is the mirror case.
      - S
-     - Each side cleared by its own and the other's synchronized reset, CMD
-       refused during a core reset, minimum reset length 16 core_clk and
+     - Each side cleared by its own reset and by the other side's link flag,
+       which drops in that side's reset, CMD refused during a core reset, minimum reset length 16 core_clk and
        4 hclk cycles.
      - handshake model, +test=reset_sweep, +test=core_reset,
        +test=ahb_reset

@@ -438,7 +438,10 @@ Resets
 
 core_rst_n and hresetn are asynchronous and active low. Each is synchronized
 by two flops of its own clock inside the block, so the chip may drive them
-from any source. Each must stay low for at least 16 core_clk cycles and 4 hclk
+from any source, and acts as a synchronous reset two or three edges of that
+clock after the pin. Neither is synchronized into the other domain. A reset
+acts only while its clock runs, so the ports are not forced while a clock is
+stopped. Each must stay low for at least 16 core_clk cycles and 4 hclk
 cycles with both clocks running. The block bounds the wire from each reset pin
 to its first synchronizer stage to one core period, and the timing models show
 that bound as a setup arc against the pin's clock. The chip meets it with an

@@ -221,7 +221,9 @@ N = 0. Payload is accepted only at the rate GHASH takes blocks.
 The byte count governs. An early tlast zero-fills the descriptor and discards
 the frame holding the tlast beat and every later frame of the descriptor. A
 late tlast drops beats through tlast and discards the descriptor's last
-frame. Either raises the tlast error count once. A frame of a disabled or
+frame. Either raises the tlast error count once. The count steps one cycle
+after the block takes the beat that shows the error (the tlast beat of an
+early tlast, beat B of a late one). A frame of a disabled or
 exhausted association is dropped: its payload is consumed, nothing appears on
 frm_*, and the dropped-frame count increments. The frame format and the cut
 into frames are given in the design plan.
@@ -232,9 +234,10 @@ Frame output
 frm_* is a valid/ready interface. frm_valid, frm_data and frm_last hold while
 frm_ready is low. A frame becomes visible only after its CRC word is written
 into the 768-word FIFO, and a discarded frame never appears. Frames leave in
-the order they started. A frame's first word is offered at the third rising
-edge after its CRC word is written, when no earlier frame is waiting and
-frm_ready is high.
+the order they started. frm_valid is high before the third rising edge after
+the edge that writes the CRC word, so that edge can take the first word, when
+no earlier frame is waiting and frm_ready is high. The FIFO holds at most four
+whole frames, the one being sent included.
 
 Pass-through
 ------------
@@ -266,18 +269,27 @@ error response.
      - CMD
      - W
      - starts a command in the core. The write completes, with wait states,
-       when the core has done it, OKAY or ERROR. Reads return 0.
+       when the core has done it, OKAY or ERROR. Once the link is up it
+       ends within 11 hclk cycles of its address phase (10 wait states,
+       44 core_clk cycles), with frames running or the link stalled.
+       Reads return 0.
    * - 24h
      - RESULT
      - R
      - bit 0 last command refused, bits 7:4 reason. Writes are ignored.
+       00h after OKAY, 11h after a refusal, 21h when the core was in reset
+       or the link was down. Other bits read 0. A transfer answered ERROR
+       for its size or address leaves RESULT.
 
 RESULT reason 1 means the core refused the command under the rules below, and
 reason 2 means the core was in reset or the handshake was being cleared.
 DATA and RESULT work whenever hresetn is high. A read command returns its
-data in DATA.
+data in DATA. A read command writes all of DATA, and bits that it does not
+return read 0.
 
 CMD holds op in bits 31:28, flags in bits 27:24 and index in bits 15:0.
+Round keys and key powers are 128-bit blocks with byte 0 in DATA[127:120].
+The salt's first nonce byte is DATA[63:56].
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +346,8 @@ CMD holds op in bits 31:28, flags in bits 27:24 and index in bits 15:0.
      - STATUS_READ
      - assoc
      - DATA[0] enabled, DATA[1] exhausted, DATA[2] in flight, DATA[47:32]
-       tlast error count, DATA[79:64] dropped-frame count
+       tlast error count, DATA[79:64] dropped-frame count. The two counts
+       are the block's, the same for every index.
      - never
    * - other
      -
@@ -389,7 +402,8 @@ The counts are 16 bits, saturate, and are cleared only by a core reset.
      - exhausted, set by the write-back of the frame with sequence number
        FFFFFFFFh and cleared by a counter write
    * - 255:137
-     - reserved, read back as written
+     - reserved. No command writes them, and STATE_READ returns whatever
+       the RAM holds there.
 
 The flags enabled and exhausted of the 64 associations are flip-flops in the
 core, which a core reset clears. Bit 136 of the state keeps exhaustion in the
@@ -478,15 +492,18 @@ Resets at the ports
        state among them, so an exhausted association stays exhausted.
        rxdma_* runs on.
    * - hresetn
-     - DATA is cleared, a transfer in progress is dropped and ahb_hreadyout
-       is 1.
+     - DATA and RESULT are cleared, a transfer in progress is dropped and
+       ahb_hreadyout is 1.
    * - CMD access during a core reset, or while the handshake is cleared after
        either reset
-     - ERROR, RESULT reason 2. The link is back at most 40 core_clk cycles
+     - ERROR. A CMD write also sets RESULT reason 2, and a CMD read leaves
+       RESULT. The link is back at most 40 core_clk cycles
        after the later of the two resets ends.
    * - CMD write in progress when a core reset starts
-     - ERROR (if hresetn is high). The command may have been executed just
-       before the reset, never twice.
+     - ERROR with RESULT reason 2, or OKAY when the core finished the
+       command before the reset reached the AHB side (if hresetn is high).
+       After ERROR the command may have been executed just before the
+       reset, never twice.
    * - CMD write in progress when hresetn starts
      - The transfer is dropped. The command is executed once or not at all.
    * - any AHB transfer in the first hclk cycles after hresetn rises, while

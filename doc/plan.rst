@@ -139,13 +139,15 @@ needs 133 + 3 = 136 products, or 544 cycles, and the AES chain needs 134
 blocks (J0 and 133 counter blocks), or 536 cycles. The frame budget at the
 frm_* port is 560 cycles, so 16 cycles per frame are left for work that does
 not overlap. The context and state slot, J0 and header work of the next frame
-must overlap the end of the current one.
+must overlap the end of the current one. Frames leave at 4 (nb + 3) cycles
+each down to about 100 payload bytes, and shorter ones at about one per 27
+cycles (26.9 cycles at 0 bytes, 27.1 at 16 bytes, against 16 and 20).
 
-A frame's first word is offered on frm_* at the third rising edge after the
-edge that writes its CRC word, when no earlier frame is waiting and frm_ready
-is high. The testbench therefore measures the tag latency at the ports as the
-first frm_valid edge of the frame minus the edge of the last payload beat,
-minus 3.
+frm_valid is high before the third rising edge after the edge that writes a
+frame's CRC word, so that edge can take the first word, when no earlier frame
+is waiting and frm_ready is high. The testbench therefore measures the tag
+latency at the ports as the first rising edge at which frm_valid is high for
+the frame, minus the edge of the last payload beat, minus 3.
 
 Frame format
 ------------
@@ -183,7 +185,7 @@ frm_data[8k+7:8k], and byte 0 is sent first.
      - ICV bytes 12 to 15, CRC (frm_last high)
 
 The plaintext is the P payload bytes, pad_len pad bytes of value 1, 2, 3 and
-so on, the pad length byte and the next header byte. We choose pad_len =
+so on, the pad length byte and the next header byte, with pad_len =
 (2 - P) mod 8, so C = P + pad_len + 2 satisfies C mod 8 = 4 and the frame length
 60 + C is a multiple of 8. A frame has W = (60 + C) / 8 words. At P = 2,112 the
 pad is 2 bytes, C = 2,116, nb = 133 and the frame has 2,176 bytes in 272 words.
@@ -237,6 +239,8 @@ block holds no payload byte, which is the case for P mod 16 in {0, 11, 12, 13,
    * - 20 to 23
      - PARAMETER
      - descriptor relative offset + 2112 f for frame f (modulo 2^32)
+
+Multi-byte header fields are sent most significant byte first.
 
 GCM
 ~~~
@@ -298,7 +302,8 @@ exhausted association drops every further frame until a STATE_WRITE of its
 counter, across any number of core resets.
 
 A frame is in flight from its start until its CRC word is written or it is
-discarded. An association is idle when none of its frames is in flight.
+discarded. A dropped frame is never in flight. An association is idle when
+none of its frames is in flight.
 
 Protocol models
 ---------------
@@ -358,13 +363,22 @@ the other clock through a two-flop synchronizer.
 The model takes one step per core_clk cycle. Every synchronizer takes two or
 three edges of its clock, both resets are asserted at any time for at least
 their minimum lengths, flops without a reset of their own domain start at any
-value, the core answers after any delay, and the bus master may start a
+value, the core answers after any delay while resets may still come and
+within four cycles once they have stopped, and the bus master may start a
 transfer at any hclk edge once hresetn is high. It checks that no command is
 executed twice or after its 0x21 answer, that OKAY and a core refusal each
 follow exactly one execution, that nothing is executed in core reset, and
 that no message reaches a state that does not expect it. Once the resets
 stop, the link is back within 40 core_clk cycles of the later release and
-every CMD write ends within 44 core_clk cycles. It leaves out DATA and RESULT
+every CMD write ends within 44 core_clk cycles. The block's core answers
+within 13 core_clk cycles of cmd_valid: at most one frame start (five
+cycles) is ahead of the command in the slot, and the longest command,
+HPOW_WRITE or HPOW_READ, waits up to two cycles for the u_hpow port. A
+stalled link holds neither the slot nor the key and power ports. Counted
+from the RTL with two or three edges for each crossing, a CMD write with the
+link up therefore also ends within 44 core_clk cycles, 11 hclk cycles from
+its address phase (10 wait states), with frames running or the link
+stalled. It leaves out DATA and RESULT
 accesses, command decode and test mode. With three CMD writes the state space
 passes 69 million states, beyond the five-minute budget.
 
@@ -394,7 +408,7 @@ state), which ``make model`` runs as a variant that must fail, rumur finds a
 number 0 under the same key. The model leaves out the payload, HPOW_WRITE,
 command reads and fairness of the arbitration.
 
-The models found the following, and we decided as listed.
+The models found the following, and the decisions are as listed.
 
 - A CMD write answered ERROR because of a core reset may have been executed
   just before the reset. Every command writes absolute values, so software
@@ -490,29 +504,35 @@ The clocks are asynchronous. In shift mode both run at 10 ns from their own
 ports with scan_en and test_mode at 1. Setup is signed off at SS (0.63 V,
 100 C) and hold at SS and FF, with 5% OCV.
 
-core_rst_n and hresetn are asynchronous and active low. Each is synchronized
-by two flops in its own domain and used as a synchronous reset, because no
-ASAP7 scan flop has an asynchronous reset. Each is also synchronized into the
-other domain. test_mode lets the pins drive the resets directly.
+core_rst_n and hresetn are asynchronous and active low. Each pin enters only
+its own domain's two-flop synchronizer and acts as a synchronous reset, two
+or three edges of its own clock after the pin, because no ASAP7 scan flop has
+an asynchronous reset. Neither reset is synchronized into the other domain:
+the other side learns of it through the link flag (core_up or ahb_up), as
+the Command handshake section describes. test_mode lets the pins drive the
+resets directly.
 
 - Core reset: desc_ready, pay_tready and frm_valid are 0, frames and queued
   work are lost, the FIFO is emptied, the flags enabled and exhausted and the
   error counts are cleared. SRAM contents are kept. rxdma_* is unaffected.
 - hresetn: DATA is cleared, a transfer in progress is dropped and
   ahb_hreadyout is 1.
-- Each side of the command handshake is held clear by its own reset and by
-  the other side's synchronized reset. An access to CMD during a core reset,
+- Each side of the command handshake is held clear by its own reset, and by
+  the other side's link flag, which drops in that side's reset: the request
+  is cleared while the AHB side sees core_up low, the acknowledge while the
+  core sees ahb_up low. An access to CMD during a core reset,
   or while the handshake is still being cleared after either reset, gets
   ERROR.
 
 Each reset must last at least 16 core_clk cycles and 4 hclk cycles with both
 clocks running. The longest clearing path is that of a core reset: two core
-cycles to the synchronized reset, two hclk cycles into the AHB side, one hclk
-cycle to clear the request and two core cycles for the cleared request to
-reach the core, 4 ns + 12 ns = 16 ns in all. The core resumes two core cycles
-after the pin is released, which leaves 2 ns of margin at 16 ns. The hresetn
-path (two hclk cycles, one hclk cycle to clear the request, two core cycles)
-is 14 ns.
+cycles to the synchronized reset and one to drop core_up, two hclk cycles for
+the dropped flag to reach the AHB side, one hclk cycle to clear the request
+and two core cycles for the cleared request to reach the core, 5 ns + 12 ns
+= 17 ns in all. The core resumes two core cycles after the pin is released,
+at 18 ns at the earliest, and offers its link only after 16 more quiet
+cycles. The hresetn path (two hclk cycles to the synchronized reset, one
+hclk cycle to drop ahb_up, two core cycles for the core to see it) is 14 ns.
 
 Floorplan
 ---------
@@ -743,7 +763,7 @@ over all sinks, macros included, must stay within 80 ps. hclk drives only the
 AHB logic in the north-west.
 
 The tree builder puts SRAM clock pins on one tree with the clock gates, apart
-from the flops. We therefore take the 19 SRAM clock pins off core_clk before
+from the flops. The flow therefore takes the 19 SRAM clock pins off core_clk before
 the tree is built and connect each one to the nearest leaf net of the ungated
 register tree afterwards. Clock wires are estimated with M5's resistance
 (19 ohm/um), between the trunk's M6 and M7 and the leaves' lower layers,
@@ -751,8 +771,8 @@ where the platform's default assumes 51 ohm/um.
 
 The tree builder draws each tree as an H-tree over its sinks, and a tap that
 lands on a key RAM is moved to the nearest free site, up to 60 um from the
-flops it drives. After the tree is built we move every buffer and inverter of
-the trees to the median of its loads, leaves first, and remove the dummy
+flops it drives. After the tree is built the flow moves every buffer and inverter of
+the trees to the median of its loads, leaves first, and removes the dummy
 loads. Leaf wires then stay within a cluster, and the distance moves to the
 upper nets, which route on M6 and M7.
 
@@ -801,8 +821,8 @@ step back the way it came keeps its rung.
 
 The global router keeps its clock layer range only for nets without a
 register clock pin, so a net into a clock gate routes on any layer, and the
-range is only a cost where it applies. After global routing we therefore
-rewrite the guides of every non-leaf core_clk net. A run on M2 or M4 moves to
+range is only a cost where it applies. After global routing the flow therefore
+rewrites the guides of every non-leaf core_clk net. A run on M2 or M4 moves to
 M6, a run on M3 or M5 moves to M7, and each pin keeps a via stack in its own
 routing cell. The flow stops if a trunk guide below M6 remains.
 
@@ -1201,7 +1221,7 @@ follows rxdma_in by exactly two cycles.
 The mutation check passes with the default draw (28 of 30 over all modules,
 20 of 20 in control logic, in CI at the commit of run 4). Draws 2 and 3 were also run: draw 3 passes
 (28 of 30, 18 of 20), and draw 2 misses the first bar by one (25 of 30). The
-survivors we found no port-level test for are listed here.
+survivors without a port-level test are listed here.
 
 .. list-table::
    :header-rows: 1
