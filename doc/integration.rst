@@ -8,7 +8,8 @@ receive DMA bus passes through the block from south to north. Each copy is a
 hard block with its own clock trees, power grid and scan chains. The ports and
 their behaviour are specified in the interface document.
 
-Release 1.2, signed off (run 26), is a functional ECO on release 1.1's
+Release 1.2, signed off (run 27, one clean `make signoff` of 81fa943, and
+its release run), is a functional ECO on release 1.1's
 block: an exhausted association now stays exhausted through a core reset
 (interface document, association state). The patch adds and removes gates
 inside the block only. The abstract (views/fc_tx_crypt.lef), the pins, the
@@ -17,7 +18,8 @@ takes the new timing models (views/fc_tx_crypt_ss.lib and
 views/fc_tx_crypt_ff.lib) and nothing else. views/ holds release 1.2's
 views; the abstract there is byte-equal to release 1.1's. The figures below
 are release 1.1's unless a row names another run; release 1.2's that moved
-are in the README's table and traced in runs/run_26_release_1_2.rst.
+are in the README's table, equal in runs 26 and 27, and traced in
+runs/run_26_release_1_2.rst.
 
 Outline
 -------
@@ -637,8 +639,9 @@ runs the flow's KLayout deck on a draw of 92 of the die's 459 windows of
 10 um, weighted towards signal wire. On release 1.1's block that draw and the
 draws of seeds 1 and 2 judged about 175 windows with 0 markers beyond the
 rules that stock blocks break (runs/release_1_1.rst). On release 1.2's block
-the default draw and seeds 1 to 20 judged 276 of the 459 with 0 markers,
-and 109 of the 138 that hold the patch (runs/run_26_release_1_2.rst). The
+the default draw (run 27) and seeds 1 to 20 (on run 25's block, whose
+sign-off figures run 27's equal) judged 276 of the 459 with 0 markers, and
+109 of the 138 that hold the patch (runs/run_26_release_1_2.rst). The
 windows not judged lie over the SRAMs, in the
 rxdma band between its stages, in the channels between the key RAMs and in
 the empty north-east corner (runs/release_1_0.rst has the map of release

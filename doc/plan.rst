@@ -5,8 +5,9 @@ fc_tx_crypt is the transmit frame builder of one 32GFC Fibre Channel port. It
 takes host descriptors and payload, cuts them into FC frames of up to 2,112
 payload bytes, encrypts each payload with AES-256-GCM under an ESP header, closes
 the frame with the FC CRC and releases only whole frames to the link. It is one
-flat block on ASAP7 at 1.0 GHz with 13 SRAM macros and about 50,000 placed
-cells. The ports and registers are specified in the interface document. This
+flat block on ASAP7 at 1.0 GHz with 13 SRAM macros and about 60,700 placed
+cells (60,661 standard cells in run 27: release 1.1's 60,520 of run 22, with
+the functional ECO's 914 added and 773 removed). The ports and registers are specified in the interface document. This
 plan covers the datapath, its budgets, the frame and GCM formats, clocks and
 resets, and the physical plan.
 

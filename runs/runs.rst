@@ -247,7 +247,52 @@ plus macros over the core.
      - 0
      - 0 router, 0 deck markers
      - 47.6%
-
+   * - 24
+     - clean clone: make start of cb81e0b (release 1.1 rebuilt from 07f2225,
+       2 h 39 min), then make signoff at da04689: the patch's detailed route
+       stopped in its third attempt (1,902 violations) when the work was
+       landed
+     - 60,520 placed (start)
+     - 
+     - 
+     - 
+     - 
+     - 1,902 router
+     - 
+   * - 25
+     - run 24's clone and build folder continued while the checkout moved
+       to 974e56c: patch placed, routed, three timing rounds, finish; make
+       signoff: SIGNOFF FAIL on equiv (532 registers undecided outside the
+       patch) and scan_shift (no chain list)
+     - 60,661 placed
+     - +17.7
+     - 0
+     - +8.1 FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.7%
+   * - 26
+     - make signoff of 3e018b8 in run 25's clone and build folder (cones and
+       finish again, the rest up to date by their keys): SIGNOFF PASS,
+       equiv proved against the patched synthesized netlist
+     - 60,661 placed
+     - +17.7
+     - 0
+     - +8.1 FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.7%
+   * - 27
+     - one clean make signoff of 81fa943 on a fresh clone with an empty
+       build folder: start 2 h 12 min, patch 69 min, SIGNOFF PASS, make
+       signoff 0 failed; release run at 89b16b8 (release 1.2)
+     - 60,661 placed
+     - +17.7
+     - 0
+     - +8.1 FF
+     - 0
+     - 0 router, 0 deck markers
+     - 47.7%
 Run 7 is CI's flow through placement from a clean clone of a05cb8b (the RTL
 of run 6, with frm_last reset and the Icarus-portable forms): WNS +32.4 ps,
 TNS 0, hold +12.0 ps at placement. It needed no record of its own.
@@ -260,9 +305,11 @@ run_12_clock_balance.rst (run 12), run_13_clean_run.rst (run 13) and
 run_15_grid_bus_clock.rst (runs 14 and 15), run_17_chains_tree_layers.rst
 (runs 16 and 17), run_18_eco_slew_clock.rst (run 18) and
 run_19_clean_signoff.rst (run 19, with scratch trials on rule 2) and
-run_20_trunk_trials.rst (run 20), run_21_trunk_stage.rst (run 21) and run_22_trunk_release.rst (runs 22 and 23).
-release_1_0.rst records the release run on run 19's block and
-release_1_1.rst the one on run 22's.
+run_20_trunk_trials.rst (run 20), run_21_trunk_stage.rst (run 21) and run_22_trunk_release.rst (runs 22 and 23),
+run_24_functional_eco.rst (run 24), run_25_functional_eco.rst (run 25),
+run_26_release_1_2.rst (run 26) and run_27_clean_release_1_2.rst (run 27).
+release_1_0.rst records the release run on run 19's block,
+release_1_1.rst the one on run 22's and release_1_2.rst the one on run 27's.
 
 RTL freeze came with run 9: the RTL of 9cce983, 56,092 synthesized cells,
 and a die of 265.248 x 166.320 um (44,116 um2) around a 263.088 x 164.160 um
