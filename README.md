@@ -8,7 +8,7 @@ with AES-256-GCM, closes the frame with the FC CRC-32 and releases only whole
 frames to the link. A 32-bit AHB-Lite port loads keys, key powers, association
 states and exchange contexts. The chip's 256-bit receive DMA bus passes through
 two register stages. The block is one flat level on ASAP7 at 1.0 GHz, with 13
-SRAM macros and about 56,000 placed cells.
+SRAM macros and about 60,700 placed standard cells (60,661 in run 27).
 
 ![Routed block, run 22: M2 (grey) to M7 (violet) drawn from the bottom up, with the supply straps over them; the rxdma bus crosses the middle band from south to north, the SRAMs are the open rectangles](runs/routed.png)
 
@@ -19,11 +19,19 @@ command of `make layout-picture`).
 
 Release 1.2 is the signed-off block: release 1.1's layout with a functional
 ECO, so that an exhausted association stays exhausted through a core reset
-(section "Release 1.2"). Run 26 built it by one `make signoff` from a clean
-clone with an empty build folder, which rebuilt release 1.1 from its release
-commit and patched it, and gave SIGNOFF PASS with every own check passing.
-The table below gives release 1.2's figures beside release 1.1's. Release
-1.1 is kept below as superseded history.
+(section "Release 1.2"). Run 27 built it by one `make signoff THREADS=8
+FLOW_THREADS=8` on a fresh clone of 81fa943 with an empty build folder,
+which rebuilt release 1.1 from its release commit, patched it, wrote the
+views and signed off, with every own check passing
+(runs/run_27_clean_release_1_2.rst):
+
+    SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, antenna, levels, faults, record
+    make signoff: 0 failed
+
+The release run on that block gave SIGNOFF PASS, 30 passed; not applicable: lock,
+antenna, levels, faults (runs/release_1_2.rst). The
+table below gives release 1.2's figures beside release 1.1's. Release 1.1 is
+kept below as superseded history.
 
 Release 1.1 is the block of run 22, signed off with all three
 manufacturability rules met. Run 22 is `make signoff THREADS=8
@@ -60,7 +68,7 @@ outline is a die of 265.248 x 166.320 um
 (44,116 um2) around a core of 263.088 x 164.160 um, locked in
 signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 
-| Target | Limit | Release 1.2, run 26 | Release 1.1, run 22 | Source |
+| Target | Limit | Release 1.2, run 27 | Release 1.1, run 22 | Source |
 |---|---|---|---|---|
 | Frame rate, back-to-back 2,112-byte frames | 560 cycles a frame | 544 | 544 | bench |
 | Tag latency, last payload beat to CRC word in the FIFO | 18 cycles | 12 | 12 | bench |
@@ -70,7 +78,7 @@ signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 | Clock-pin slew at TT (sign-off) | 60 ps | 47.2 ps, 0 of 8,013 pins over | 47.2 ps | clocks |
 | Slew at SS (sign-off) | 320 ps | 306.0 ps, 0 pins over (a bus pin of stage 2) | 306.0 ps | electrical |
 | DRC (the kit's deck, sampled windows) | clean | 0 judged markers | 0 judged markers | drc |
-| Core-clock skew over flops and macro pins | 80 ps | 69.5 ps SS (sign-off's clock_skew), 48.9 ps FF (check_skew) | 69.5 ps SS (68.9 ps by check_skew), 48.9 ps FF | clocks; scripts/check_skew.tcl |
+| Core-clock skew over flops and macro pins | 80 ps | 69.5 ps SS (sign-off's clock_skew; 69.1 ps by check_skew), 48.9 ps FF (check_skew) | 69.5 ps SS (68.9 ps by check_skew), 48.9 ps FF | clocks; scripts/check_skew.tcl |
 | Static IR drop | 2% per rail | 0.83% VDD, 1.25% VSS (8.7 mV) | 0.83% VDD, 1.25% VSS | ir |
 | Power, sustained workload at TT | none | 116.1 mW | 116.1 mW | power |
 | Every fifth M7 track empty | 0 violations | 0 (829 tracks) | 0 (829 tracks) | scripts/check_rules.tcl |
@@ -82,9 +90,9 @@ signoff/fc_tx_crypt.limits.toml and typed into flow/config.mk.
 | Routing, LVS (metal traced to pins), equivalence, rtl, gate-level bench, crossings, parasitics, frozen | clean | pass | pass (frozen not applicable) | sign-off |
 | Mutants, coverage | 85% of all, 70% of control; 90% lines and branches | pass (28 of 30, 93.3%; 20 of 20; 99.4% lines, 98.3% branches) | pass (the same counts) | mutants, coverage |
 
-Limits marked *own* are the project's and not the specification's. The
-figures of release 1.2 against release 1.1 are traced to their paths and
-nets in runs/run_26_release_1_2.rst. Release 1.1, beside release 1.0 (run
+Limits marked *own* are the project's and not the specification's. Run 27's
+figures equal run 26's, whose record traces each against release 1.1 to its
+path or net (runs/run_26_release_1_2.rst). Release 1.1, beside release 1.0 (run
 19): setup gained 7.0 ps, hold 0.4 ps at both corners,
 port-register skew 4.8 and 8.1 ps at TT and FF and core-clock skew 7.2 ps at
 FF; port-register skew at SS lost 2.3 ps, slew at SS 3.1 ps and core-clock
@@ -93,18 +101,18 @@ explains each change from its path.
 
 ## Release 1.2
 
-Release 1.2 is the block of run 26 (runs/run_26_release_1_2.rst), signed
-off: one `make signoff THREADS=8 FLOW_THREADS=8` on a clean clone of
-3e018b8 with an empty build folder rebuilt release 1.1's block, made the
-patch and signed it off:
+Release 1.2 is the block of run 27 (runs/run_27_clean_release_1_2.rst),
+signed off. Its release commit is 81fa943: one `make signoff THREADS=8
+FLOW_THREADS=8` on a fresh clone of it with an empty build folder rebuilt
+release 1.1's block, made the patch, wrote the views and signed off
+(SIGNOFF PASS, 29 passed; make signoff: 0 failed). `signoff run
+signoff/fc_tx_crypt.toml --release` then ran on that block in the same
+clone, moved to 89b16b8, which adds only documents and runs/signoff.csv as
+that `make signoff` recorded it, and gave:
 
-    SIGNOFF PASS fc_tx_crypt: 29 passed; not applicable: lock, antenna, levels, faults, record
-    make signoff: 0 failed
+    SIGNOFF PASS fc_tx_crypt: 30 passed; not applicable: lock, antenna, levels, faults
 
-Its release commit is RELEASE_COMMIT, whose flow inputs are 3e018b8's (the
-commits after it change records, documents and runs/signoff.csv). `signoff
-run signoff/fc_tx_crypt.toml --release` on run 26's block gave RELEASE_VERDICT;
-runs/release_1_2.rst has the check list.
+record passed all 17 figures against runs/signoff.csv (runs/release_1_2.rst).
 
 What changed, and why. Release 1.2 changes the function once after the RTL
 freeze, for design review row 5: an exhausted association now stays
@@ -137,9 +145,9 @@ proves it against the new RTL. The abstract LEF is byte-equal to release
 1.1's; the top level takes the new timing models in views/ and nothing else
 (doc/integration.rst).
 
-The patch's stages took PATCH_MINUTES minutes in run 26, against START_TIME for
-release 1.1's whole flow rebuilt as the start (runs/run_26_release_1_2.rst
-lists each stage).
+The patch's stages took 69 minutes in run 27, against 2 h 12 min for
+release 1.1's whole flow rebuilt as the start
+(runs/run_27_clean_release_1_2.rst lists each stage).
 
 ![The patch on release 1.1's floorplan: new cells red, start cells sized in place orange, removed cells grey, rerouted wires blue](runs/patch.png)
 
@@ -155,7 +163,9 @@ to the patch and not recovered: pay_tready's output setup at SS fell from
 round buffered the core-reset nets that the copied cones share in series
 with their old loads.
 
-DRC: the default draw and seeds 1 to 20 passed on the patched block. They
+DRC: the default draw passed on run 27's block, in its `make signoff` and
+in the release run. Seeds 1 to 20 were drawn on run 25's block, whose
+sign-off figures run 27's equal, and were not repeated on run 27's GDS. They
 judged 276 of the die's 459 grid cells and 109 of the 138 that hold the
 patch's cells and rerouted wires (scripts/drc_windows.py --need
 runs/patch_windows.txt). The 29 not judged lie over and beside the state RAM
@@ -238,13 +248,13 @@ candidate of run 13, which was handed off not signed off.
 ## Closed and open
 
 Closed: release 1.2 meets every target of the specification and every own
-check, from the sign-off command (SIGNOFF PASS in run 26's single clean
+check, from the sign-off command (SIGNOFF PASS in run 27's single clean
 `make signoff` and in the release run) and the own checks in that `make
 signoff`. Release 1.1 did so before it (runs 22 and 23 and its release run).
 
 Not covered: the sign-off's drc check judges a weighted draw of 92 of the
-die's 459 windows. On the patched block the default draw and seeds 1 to 20
-judged 276 grid cells with 0 markers, 109 of the 138 that hold the patch
+die's 459 windows. On the patched block (seeds 1 to 20 on run 25's, the
+default draw on run 27's) they judged 276 grid cells with 0 markers, 109 of the 138 that hold the patch
 (section "Release 1.2"); the rest, mostly over the RAMs and where there is
 little signal wire, is left to the chip's own DRC of the block's GDS.
 
