@@ -8,8 +8,7 @@ receive DMA bus passes through the block from south to north. Each copy is a
 hard block with its own clock trees, power grid and scan chains. The ports and
 their behaviour are specified in the interface document.
 
-Release 1.2, signed off (run 27, one clean `make signoff` of 81fa943, and
-its release run), is a functional ECO on release 1.1's
+Release 1.2, signed off, is a functional ECO on release 1.1's
 block: an exhausted association now stays exhausted through a core reset
 (interface document, association state). The patch adds and removes gates
 inside the block only. The abstract (views/fc_tx_crypt.lef), the pins, the
@@ -19,7 +18,11 @@ views/fc_tx_crypt_ff.lib) and nothing else. views/ holds release 1.2's
 views; the abstract there is byte-equal to release 1.1's. The figures below
 are release 1.1's unless a row names another run; release 1.2's that moved
 are in the README's table, equal in runs 26 and 27, and traced in
-runs/run_26_release_1_2.rst.
+runs/run_26_release_1_2.rst. Release 1.2 is run 27's block: one clean
+`make signoff` of its release commit 81fa943 gave SIGNOFF PASS (29 passed)
+with every own check passing, and the release run gave SIGNOFF PASS (30
+passed, record 17 of 17 figures), with setup +17.7 ps, hold +8.1 ps and
+116.1 mW (runs/release_1_2.rst).
 
 Outline
 -------
